@@ -2,6 +2,8 @@ view_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 view_files := $(addprefix $(BUILD)/views/tof_ranging,.gds .lef .v _func.sdc _shift.sdc \
 	$(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef))
 checks := $(BUILD)/signoff
+# sign-off's own run may use more cores than the flow's pinned THREADS
+SIGNOFF_JOBS ?= $(THREADS)
 kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 sram_models := $(kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -42,8 +44,9 @@ signoff: views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
 signoff-run: views
-	signoff run signoff/tof_ranging.toml -D build=$(BUILD) -j $(THREADS) --out $(checks)/tof_ranging
+	signoff run signoff/tof_ranging.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(checks)/tof_ranging
 
 # scan shift through every chain of the final netlist
 # Cells are simulated from their Liberty functions, which leave out the clock
