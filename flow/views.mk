@@ -8,7 +8,7 @@ kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 sram_models := $(kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: views signoff signoff-run check-scan check-xprop check-tm2 check-tm2-fault check-loop check-clock-slew
+.PHONY: views signoff signoff-run check-scan check-xprop check-tm2 check-tm2-fault check-antenna check-antenna-fault check-loop check-clock-slew
 
 views: $(view_files)
 
@@ -33,7 +33,7 @@ $(BUILD)/views/tof_ranging_%.sdc: constraints/%.sdc
 # sign-off
 # signoff's own run comes first, then the checks that it does not make. Every
 # step runs, and the closing line counts those that passed and failed.
-signoff_steps := signoff-run check-scan check-xprop check-tm2 check-tm2-fault check-loop check-clock-slew
+signoff_steps := signoff-run check-scan check-xprop check-tm2 check-tm2-fault check-antenna check-antenna-fault check-loop check-clock-slew
 
 signoff: views
 	@passed=0; failed=0; \
@@ -86,6 +86,37 @@ check-tm2-fault:
 		echo "tm2: the check passed a layout that breaks TM2.bR"; exit 1; \
 	fi
 	grep "^TM2.bR: 1 violations" $(checks)/tm2/fault.log
+
+# The kit's antenna deck made stricter at run time, as 'signoff help closing'
+# gives it: a net counts as without diode unless a diode of over 0.16 um2
+# joins it, whatever metal joins the driver. sign-off's antenna check reads
+# the router's view; this one reads the GDS. The deck is written from the
+# kit's copy into the build folder, never into the repository.
+drc_decks := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+define strict_antenna
+	@mkdir -p $(checks)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(drc_decks)'|" $(drc_decks)/antenna.drc > $(checks)/antenna/strict.drc
+	@test $$(grep -c 'area(d) > 0.16 ? 0 : area' $(checks)/antenna/strict.drc) -eq 1 || { echo "antenna: the kit's deck no longer matches the edit"; exit 2; }
+	rm -f $(checks)/antenna/$(2).lyrdb
+	klayout -b -r $(checks)/antenna/strict.drc -rd input=$(1) -rd topcell=$(3) -rd threads=$(THREADS) \
+		-rd report=$(checks)/antenna/$(2).lyrdb > $(checks)/antenna/$(2).log 2>&1 || { tail -5 $(checks)/antenna/$(2).log; exit 2; }
+endef
+
+check-antenna: $(BUILD)/final.gds
+	$(call strict_antenna,$(BUILD)/final.gds,final,tof_ranging)
+	python3 flow/antenna_report.py $(checks)/antenna/final.lyrdb
+
+# the same deck on one inverter whose input carries a long Metal1 strip: both
+# of its gates, n and p, are flagged
+check-antenna-fault:
+	@mkdir -p $(checks)/antenna
+	klayout -b -r tests/cases/antenna_fault.py -rd gds=$(checks)/antenna/fault.gds
+	$(call strict_antenna,$(checks)/antenna/fault.gds,fault,antenna_fault)
+	@python3 flow/antenna_report.py $(checks)/antenna/fault.lyrdb > $(checks)/antenna/fault.txt; \
+		status=$$?; cat $(checks)/antenna/fault.txt; \
+		if [ $$status -ne 1 ]; then echo "antenna: the check did not flag a layout that breaks Ant.b (status $$status)"; exit 1; fi
+	grep "^antenna: Ant.b_Metal1: 2 markers" $(checks)/antenna/fault.txt
 
 # utilization, clock latency and the accumulate loop, filed in runs/
 check-loop: $(BUILD)/views/tof_ranging_slow_1p08V_125C.spef
