@@ -28,6 +28,35 @@ Views
    * - SDC
      - constraints/func.sdc and constraints/shift.sdc
 
+Figures of the delivered layout
+-------------------------------
+
+From the release run r06 (sign-off's report; slow is 1.08 V, 125 C, typical
+1.20 V, 25 C, fast 1.32 V, -40 C):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - Outline
+     - 2,055.84 x 1,372.14 um (2.821 mm2)
+   * - Mean clock arrival at the registers, ``clk``
+     - 1.978 ns slow, 1.268 ns typical, 0.869 ns fast
+   * - Mean clock arrival at the registers, ``cfg_clk``
+     - 0.641 ns slow, 0.415 ns typical, 0.284 ns fast
+   * - Setup and hold slack inside the macro
+     - +0.201 ns (slow), +0.047 ns (fast)
+   * - Power on the workload, typical
+     - 102.2 mW, of which 41.9 mW in the SRAMs and 25.1 mW in the clock trees
+   * - Static drop inside the macro
+     - 0.35%, with one feed point at mid-height of each TopMetal1 strap
+
+The Liberty views are written by write_timing_model from the routed layout
+with its parasitics, so their arcs include the macro's clock trees. Time the
+macro's ports at the SoC with those views, one corner at a time.
+
 Power
 -----
 

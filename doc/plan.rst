@@ -438,6 +438,10 @@ their processing time of 417 cycles meets the requirements' formula at three
 lanes (424 cycles). The specification's throughput goal is 360 cycles,
 however, and only four or more lanes meet it, so LANES is 4.
 
+The frozen RTL gives 48,140 synthesized cells with scan flops, and the final
+layout 56,695 placed cells with the clock trees and repair buffers, fill
+left out, at 60.5% utilization of the frozen core (run r06).
+
 Test
 ----
 

@@ -84,13 +84,26 @@ standard-cell area from the placement report, macros excluded.
      - 0
      - 56,695
      - 892,779
+   * - r06
+     - release, whole sign-off, SIGNOFF PASS
+     - +0.201
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 56,695
+     - 892,779
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),
 r03_first_signoff.rst (the first whole sign-off run), r04_routed.rst (the
-frozen RTL through detailed routing) and r05_closed.rst (that layout repaired
-and checked). From r03 on, slack is after the clock
-tree with extracted parasitics, r03's from sign-off and r04's from the
-flow's own extraction. Cell counts leave out fill and include the tree and
-repair buffers. accumulate_loop.rpt holds the 20 worst
-accumulate loop paths of the r03 layout, written by flow/final_report.tcl.
+frozen RTL through detailed routing), r05_closed.rst (that layout repaired
+and checked) and r06_release.rst (the release: ``make signoff`` from a clean
+checkout, which rebuilt r05's layout byte for byte and gave SIGNOFF PASS,
+recorded in signoff.csv). From r03 on, slack is after the clock tree with
+extracted parasitics, r03's, r05's and r06's from sign-off and r04's from
+the flow's own extraction. Cell counts leave out fill and include the tree
+and repair buffers. accumulate_loop.rpt holds the 20 worst accumulate loop
+paths of the r06 layout, written by flow/final_report.tcl. signoff.csv is
+written by ``signoff run --record`` (``make signoff RECORD=1``).
+r06_final.png is the final layout, written by flow/8_final.tcl.

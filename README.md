@@ -9,34 +9,41 @@ four lanes, refines the peak to 1/256 sample, corrects for amplitude walk and
 a calibrated offset, and delivers a range-checked delay on a valid/ready
 stream. The specification is in doc/plan.rst and doc/interface.rst.
 
-![placed layout](runs/r02_placed.png)
+![final layout, run r06](runs/r06_final.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Processing cycles, 16-shot measurement | at most 360 | 351 | bench `+test=workload` |
-| Capture cycles, 16 shots | at most 4,096 | 4,096 | bench `+test=workload` |
-| Results bit-exact against the model | all runs | 8 of 8 pass | signoff `bench` |
-| Line and branch coverage | 90% | 100%, 100% | signoff `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `mutants` |
-| Setup slack, slow corner, placed | at least -0.365 ns | +0.232 ns | r04 |
-| Setup slack, slow corner, sign-off timing | at least 0 | +0.200 ns | r05 |
-| Hold slack, fast corner, sign-off timing | at least 0 | +0.047 ns | r05 |
-| Accumulate loop, no exception | met | +2.433 ns | r03 |
-| Static IR drop per rail | at most 3% | 0.35% | r05 |
-| Power on the workload | | 102.2 mW | r05 |
-| Synthesized cells | at most 64,000 | 48,170 | r03 |
-| Placed standard cells | about 32,000 | 53,445 | r04 |
-| Utilization at the outline | 56% | 55.9% | r04 |
-| DRC and routing | clean | 0 markers | r05 |
+| Processing cycles, 16-shot measurement | at most 360 | 351 | r06, signoff `bench` |
+| Capture cycles, 16 shots | at most 4,096 | 4,096 | r06, signoff `bench` |
+| Results bit-exact against the model | all runs | 8 of 8 pass | r06, signoff `bench` |
+| Line and branch coverage | 90% | 100%, 100% | r06, signoff `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | r06, signoff `mutants` |
+| Setup slack, slow corner, placed | at least -0.365 ns | +0.232 ns | r04 (r06 placed the same) |
+| Setup slack, slow corner, sign-off timing | at least 0 | +0.201 ns | r06 |
+| Hold slack, fast corner, sign-off timing | at least 0 | +0.047 ns | r06 |
+| Accumulate loop, no exception | met | +2.060 ns | r06 |
+| Static IR drop per rail | at most 3% | 0.35% | r06 |
+| Power on the workload | | 102.2 mW | r06 |
+| Synthesized cells | at most 64,000 | 48,140 | r06 |
+| Placed standard cells | about 32,000 | 56,695 | r06 |
+| Utilization at the outline | 56% | 55.9% at the floorplan, 60.5% final | r06 |
+| DRC, LVS and routing | clean | 0 markers, LVS passes | r06 |
+| Stricter antenna deck on the GDS | no marker | 0 markers | r06, `make check-antenna` |
 
-The figures come from the RTL frozen at commit f6e51bf and the runs in
-runs/, where each is recorded. The design is not signed off. The first whole
-sign-off run (r03) failed eight checks. On the layout of run r05, timing,
-layout, decks, structure, equivalence and crossings all pass, and two items
-stay in signoff/pending: the rtl check has not been run on that layout, and
-no whole run has been recorded with `--record`.
+RTL freeze: the RTL is frozen at commit f6e51bf, and a later RTL change
+needs a reason from a report, a review or a failing test. The figures come
+from that RTL and the runs in
+runs/, where each is recorded. Run r06 rebuilt the layout from a clean
+checkout with `make signoff` and gave **SIGNOFF PASS** (29 checks passed,
+frozen, rebuilt, levels, faults and record not applicable), and the
+project's own checks passed; its figures are in runs/signoff.csv and
+signoff/pending is empty. What the run leaves out (density without metal
+fill, the scan outputs outside the equivalence check, glitch power, assumed
+supply feed points) is listed in runs/r06_release.rst. The design is much
+larger than the estimate of about 32,000 placed cells (see the
+specification, section Size).
 
 ## Building
 
@@ -50,10 +57,10 @@ SIGNOFF PASS counts.
 | `make ci` | the test command: function checks with coverage and mutants, the flow through placement, the early sign-off and the floorplan check; its last line counts the steps that passed and failed |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `$(BUILD)` (default build/) |
 | `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC in `$(BUILD)/views` |
-| `make signoff` | rebuilds to GDS and views, runs `signoff run` and the project's own checks |
+| `make signoff` | rebuilds to GDS and views, runs `signoff run` and the project's own checks; `RECORD=1` records the run in runs/signoff.csv, `SIGNOFF_JOBS` sets sign-off's cores |
 | `make check-function`, `check-early` | `signoff run --only lock,design,bench,coverage,mutants`, and `--early` on the placed database |
 | `make check-floorplan`, `check-floorplan-faults` | the floorplan and scan check, and its planted faults |
-| `make check-scan`, `check-xprop`, `check-tm2`, `check-loop` | scan flush through every chain, four-state reset simulation, TopMetal2 spacing, accumulate loop report |
+| `make check-scan`, `check-xprop`, `check-tm2`, `check-antenna`, `check-loop` | scan flush through every chain, four-state reset simulation, TopMetal2 spacing, the stricter antenna deck on the GDS, accumulate loop report (the TopMetal2 and antenna checks each have a `-fault` target that must catch a planted fault) |
 
 `THREADS` (default 4) sets the thread count of every tool, and a stage is
 redone when the content of its inputs changes, the thread count included.
