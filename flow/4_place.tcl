@@ -1,6 +1,7 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/common.tcl
 source $flow/scan.tcl
+source $flow/stage.tcl
 set reports $build/reports/4_place
 file mkdir $reports
 set_thread_count $threads
@@ -167,17 +168,7 @@ if {[file size $reports/unconstrained.rpt] > 0} {
 
 # timing at the slow corner
 estimate_parasitics -placement
-set accumulate {}
-foreach inst [$block getInsts] {
-    set q [$inst findITerm Q]
-    if {$q eq "NULL" || [$q getNet] eq "NULL"} {
-        continue
-    }
-    set names [string map {\\ ""} "[$inst getName] [[$q getNet] getName]"]
-    if {[regexp {u_lane\W+acc(_reg)?\W|lane_acc\W} $names]} {
-        lappend accumulate [get_cells [$inst getName]]
-    }
-}
+set accumulate [accumulate_registers]
 if {[llength $accumulate] == 0} {
     error "place: no accumulator registers found in the lanes"
 }

@@ -1,17 +1,7 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/common.tcl
-set reports $build/reports/5_cts
-file mkdir $reports
-set_thread_count $threads
-
-define_corners slow fast
-foreach corner {slow fast} {
-    read_liberty -corner $corner $cell_lib($corner)
-    read_liberty -corner $corner $sram_lib($corner)
-}
-read_db $build/4_place.odb
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source $flow/stage.tcl
+open_stage 5_cts 4_place.odb {slow fast}
 
 set sdc [file dirname $flow]/constraints/func.sdc
 read_sdc $sdc
@@ -209,18 +199,6 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc corner_summary {file title} {
-    set out [open $file a]
-    puts $out $title
-    foreach corner {slow fast} {
-        puts $out [format "  %-4s  setup wns %7.3f  tns %9.3f  hold wns %7.3f  tns %9.3f" $corner \
-            [expr {1e9 * [sta::worst_slack_scene $corner max]}] \
-            [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner max]}] \
-            [expr {1e9 * [sta::worst_slack_scene $corner min]}] \
-            [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner min]}]]
-    }
-    close $out
-}
 
 file delete $reports/summary.rpt
 corner_summary $reports/summary.rpt "tree built, before repair"
@@ -284,23 +262,8 @@ foreach corner {slow fast} {
 }
 report_cts -out_file $reports/cts.rpt
 
-set accumulate {}
-foreach inst [$block getInsts] {
-    set q [$inst findITerm Q]
-    if {$q eq "NULL" || [$q getNet] eq "NULL"} {
-        continue
-    }
-    set names [string map {\\ ""} "[$inst getName] [[$q getNet] getName]"]
-    if {[regexp {u_lane\W+acc(_reg)?\W|lane_acc\W} $names]} {
-        lappend accumulate [get_cells [$inst getName]]
-    }
-}
-foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-        -fields {slew cap fanout} -digits 3 > $reports/setup_$corner.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-        -fields {slew cap fanout} -digits 3 > $reports/hold_$corner.rpt
-}
+set accumulate [accumulate_registers]
+report_corner_paths
 report_checks -path_delay max -scenes slow -from $accumulate -to $accumulate -group_path_count 20 \
     -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3 > $reports/accumulate_loop.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt

@@ -1,17 +1,7 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/common.tcl
-set reports $build/reports/6_route
-file mkdir $reports
-set_thread_count $threads
-
-define_corners slow fast
-foreach corner {slow fast} {
-    read_liberty -corner $corner $cell_lib($corner)
-    read_liberty -corner $corner $sram_lib($corner)
-}
-read_db $build/5_cts.odb
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source $flow/stage.tcl
+open_stage 6_route 5_cts.odb {slow fast}
 
 # TopMetal2 belongs to the SoC, so no signal goes above TopMetal1.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -22,18 +12,6 @@ read_sdc [file dirname $flow]/constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(SYNTH_DONT_USE)
 
-proc corner_summary {file title} {
-    set out [open $file a]
-    puts $out $title
-    foreach corner {slow fast} {
-        puts $out [format "  %-4s  setup wns %7.3f  tns %9.3f  hold wns %7.3f  tns %9.3f" $corner \
-            [expr {1e9 * [sta::worst_slack_scene $corner max]}] \
-            [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner max]}] \
-            [expr {1e9 * [sta::worst_slack_scene $corner min]}] \
-            [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner min]}]]
-    }
-    close $out
-}
 file delete $reports/summary.rpt
 
 # global route
@@ -116,21 +94,10 @@ write_db $build/6_route.odb
 # extracted timing
 # The rules are nominal. Sign-off takes their capacitance 12% up at the slow
 # corner and 12% down at the fast one, and so does each SPEF here.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-foreach {corner factor} {slow 1.12 fast 0.88} {
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $build/6_route_$corner.spef
-    read_spef -corner $corner $build/6_route_$corner.spef
-}
+extract_corners 6_route {slow 1.12 fast 0.88}
 corner_summary $reports/summary.rpt "detailed route, extracted"
 
-foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-        -fields {slew cap fanout} -digits 3 > $reports/setup_$corner.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-        -fields {slew cap fanout} -digits 3 > $reports/hold_$corner.rpt
-}
+report_corner_paths
 report_clock_skew -setup > $reports/skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 

@@ -1,16 +1,7 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/common.tcl
-set reports $build/reports/7_eco
-file mkdir $reports
-set_thread_count $threads
-
-define_corners slow fast
-foreach corner {slow fast} {
-    read_liberty -corner $corner $cell_lib($corner)
-    read_liberty -corner $corner $sram_lib($corner)
-}
-read_db $build/6_route.odb
-set block [ord::get_db_block]
+source $flow/stage.tcl
+open_stage 7_eco 6_route.odb {slow fast}
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
@@ -19,18 +10,6 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 set_dont_use $::env(SYNTH_DONT_USE)
 
-proc corner_summary {file title} {
-    set out [open $file a]
-    puts $out $title
-    foreach corner {slow fast} {
-        puts $out [format "  %-4s  setup wns %7.3f  tns %9.3f  hold wns %7.3f  tns %9.3f" $corner \
-            [expr {1e9 * [sta::worst_slack_scene $corner max]}] \
-            [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner max]}] \
-            [expr {1e9 * [sta::worst_slack_scene $corner min]}] \
-            [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner min]}]]
-    }
-    close $out
-}
 file delete $reports/summary.rpt $reports/drc.rpt
 
 # timing on extracted wires
@@ -179,20 +158,9 @@ write_db $build/7_eco.odb
 # timing after the repair
 # Capacitance is taken 12% up at the slow corner and 12% down at the fast
 # one, as at sign-off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-foreach {corner factor} {slow 1.12 fast 0.88} {
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $build/7_eco_$corner.spef
-    read_spef -corner $corner $build/7_eco_$corner.spef
-}
+extract_corners 7_eco {slow 1.12 fast 0.88}
 corner_summary $reports/summary.rpt "final, extracted"
-foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-        -fields {slew cap fanout} -digits 3 > $reports/setup_$corner.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-        -fields {slew cap fanout} -digits 3 > $reports/hold_$corner.rpt
-}
+report_corner_paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 set drc 0

@@ -1,19 +1,9 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/common.tcl
-set reports $build/reports/8_final
-file mkdir $reports
-set_thread_count $threads
-
+source $flow/stage.tcl
 # The typical corner is loaded for the reports, because the clock pin slew
 # is judged there.
-define_corners slow typ fast
-foreach corner {slow typ fast} {
-    read_liberty -corner $corner $cell_lib($corner)
-    read_liberty -corner $corner $sram_lib($corner)
-}
-read_db $build/7_eco.odb
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+open_stage 8_final 7_eco.odb {slow typ fast}
 
 # deliverables
 # The DEF is written before extraction, which drops the router's patches.
@@ -26,33 +16,17 @@ write_verilog $build/final.v
 # The rules are nominal. Sign-off takes their capacitance 12% up at the slow
 # corner and 12% down at the fast one, and so does each SPEF here.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $build/final_$corner.spef
-    read_spef -corner $corner $build/final_$corner.spef
-}
+extract_corners final {slow 1.12 typ 1.0 fast 0.88}
 set ::clock_tree_built 1
 read_sdc [file dirname $flow]/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-set out [open $reports/summary.rpt w]
-foreach corner {slow typ fast} {
-    puts $out [format "%-4s  setup wns %7.3f  tns %9.3f  hold wns %7.3f  tns %9.3f" $corner \
-        [expr {1e9 * [sta::worst_slack_scene $corner max]}] \
-        [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner max]}] \
-        [expr {1e9 * [sta::worst_slack_scene $corner min]}] \
-        [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner min]}]]
-}
-close $out
+file delete $reports/summary.rpt
+corner_summary $reports/summary.rpt "final, extracted"
 
 file delete $reports/skew.rpt $reports/latency.rpt
+report_corner_paths
 foreach corner {slow typ fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-        -fields {slew cap fanout} -digits 3 > $reports/setup_$corner.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-        -fields {slew cap fanout} -digits 3 > $reports/hold_$corner.rpt
     report_clock_skew -setup -scenes $corner >> $reports/skew.rpt
     report_clock_latency -scenes $corner >> $reports/latency.rpt
 }
