@@ -101,6 +101,44 @@ lets one observe at the ports:
        difference appears only in test mode, where no port behaviour depends
        on SRAM reads.
 
+Planted faults
+--------------
+
+Sign-off's faults check plants four patches of tests/faults/ in a copy of
+the project, each undoing the fix of one serious finding of the design
+review, and requires the bench run that tests that fix to fail. With
+``signoff run --only faults`` on the commit that added them, all four were
+caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Fault
+     - Review item
+     - Caught by
+   * - ``start_over_pending_result``: processing starts while a result waits
+     - S1
+     - backpressure (section backpressure_three, wrong result), and
+       registers
+   * - ``config_unlocked_at_accept``: BUSY and the configuration lock start
+       one cycle late
+     - S3
+     - registers (section registers_gate_05, shot 1 with the new gate)
+   * - ``abort_ignored``: CONTROL.ABORT has no effect
+     - S4
+     - registers (section registers_abort, BUSY still set)
+   * - ``ack_during_compute_reset``: the compute-reset flag no longer holds
+       the acknowledge
+     - S5, V1
+     - resets (section reset_compute_write_07, 28 errors)
+
+The first form of the S3 fault removed only the ``first_accept`` term of the
+configuration lock in tof_registers, and the bench still passed: BUSY, which
+the lock also reads, already contains ``first_accept`` (tof_ranging), so that
+term is redundant and the change was equivalent. The fault now removes the
+term from both.
+
 Coverage
 --------
 

@@ -92,3 +92,22 @@ hold = { scan_enable = 0 }
 ports = ["scan_enable", "scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# Faults of the design review's serious findings (items S1, S3, S4, S5 and
+# V1): each patch undoes one fix, and the bench run that tests that fix must
+# fail on it.
+[[fault]]
+patch = "tests/faults/start_over_pending_result.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/config_unlocked_at_accept.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/abort_ignored.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/ack_during_compute_reset.patch"
+fails = "bench:run/test=resets"
