@@ -104,7 +104,7 @@ lets one observe at the ports:
 Planted faults
 --------------
 
-Sign-off's faults check plants four patches of tests/faults/ in a copy of
+Sign-off's faults check plants four patches of tests/cases/faults/ in a copy of
 the project, each undoing the fix of one serious finding of the design
 review, and requires the bench run that tests that fix to fail. With
 ``signoff run --only faults`` on the commit that added them, all four were

@@ -97,17 +97,17 @@ reason = "scan flops and chains are inserted after synthesis"
 # V1): each patch undoes one fix, and the bench run that tests that fix must
 # fail on it.
 [[fault]]
-patch = "tests/faults/start_over_pending_result.patch"
+patch = "tests/cases/faults/start_over_pending_result.patch"
 fails = "bench:run/test=backpressure"
 
 [[fault]]
-patch = "tests/faults/config_unlocked_at_accept.patch"
+patch = "tests/cases/faults/config_unlocked_at_accept.patch"
 fails = "bench:run/test=registers"
 
 [[fault]]
-patch = "tests/faults/abort_ignored.patch"
+patch = "tests/cases/faults/abort_ignored.patch"
 fails = "bench:run/test=registers"
 
 [[fault]]
-patch = "tests/faults/ack_during_compute_reset.patch"
+patch = "tests/cases/faults/ack_during_compute_reset.patch"
 fails = "bench:run/test=resets"
