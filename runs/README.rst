@@ -93,15 +93,27 @@ standard-cell area from the placement report, macros excluded.
      - 0
      - 56,695
      - 892,779
+   * - r07
+     - release after the flow clean-up, SIGNOFF PASS with faults and record
+     - +0.201
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 56,695
+     - 892,779
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),
 r03_first_signoff.rst (the first whole sign-off run), r04_routed.rst (the
 frozen RTL through detailed routing), r05_closed.rst (that layout repaired
-and checked) and r06_release.rst (the release: ``make signoff`` from a clean
+and checked), r06_release.rst (the release: ``make signoff`` from a clean
 checkout, which rebuilt r05's layout byte for byte and gave SIGNOFF PASS,
-recorded in signoff.csv). From r03 on, slack is after the clock tree with
-extracted parasitics, r03's, r05's and r06's from sign-off and r04's from
+recorded in signoff.csv) and r07_release.rst (the same after the flow
+scripts shared their procedures and the configuration gained planted faults:
+the same layout byte for byte, SIGNOFF PASS with faults and record). From
+r03 on, slack is after the clock tree with
+extracted parasitics, r03's and r05's to r07's from sign-off and r04's from
 the flow's own extraction. Cell counts leave out fill and include the tree
 and repair buffers. accumulate_loop.rpt holds the 20 worst accumulate loop
 paths of the r06 layout, written by flow/final_report.tcl. signoff.csv is

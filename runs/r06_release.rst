@@ -135,7 +135,8 @@ The tool's notes, and what they leave to other checks or to nobody:
 * ``rst_n`` and ``cfg_rst_n`` are timed by set_max_delay alone.
 * record was written, not compared: the next whole run compares with
   runs/signoff.csv.
-* faults: the configuration lists no [[fault]] of the project's own.
+* faults: the configuration listed no [[fault]] of the project's own (four
+  were added for run r07).
 * Four mutants survive (3, 8, 28 and 92), argued unobservable in the
   document Verification, section Mutants; the argument is reasoning, not a
   proof.

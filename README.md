@@ -9,7 +9,7 @@ four lanes, refines the peak to 1/256 sample, corrects for amplitude walk and
 a calibrated offset, and delivers a range-checked delay on a valid/ready
 stream. The specification is in doc/plan.rst and doc/interface.rst.
 
-![final layout, run r06](runs/r06_final.png)
+![final layout, runs r06 and r07](runs/r06_final.png)
 
 ## Targets and results
 
@@ -30,16 +30,18 @@ stream. The specification is in doc/plan.rst and doc/interface.rst.
 | Placed standard cells | about 32,000 | 56,695 | r06 |
 | Utilization at the outline | 56% | 55.9% at the floorplan, 60.5% final | r06 |
 | DRC, LVS and routing | clean | 0 markers, LVS passes | r06 |
-| Stricter antenna deck on the GDS | no marker | 0 markers | r06, `make check-antenna` |
+| Stricter antenna deck on the GDS | no marker | 0 markers | r06, r07, `make check-antenna` |
 
 RTL freeze: the RTL is frozen at commit f6e51bf, and a later RTL change
 needs a reason from a report, a review or a failing test. The figures come
 from that RTL and the runs in
 runs/, where each is recorded. Run r06 rebuilt the layout from a clean
-checkout with `make signoff` and gave **SIGNOFF PASS** (29 checks passed,
-frozen, rebuilt, levels, faults and record not applicable), and the
-project's own checks passed; its figures are in runs/signoff.csv and
-signoff/pending is empty. What the run leaves out (density without metal
+checkout with `make signoff` and gave **SIGNOFF PASS**; its figures are in
+runs/signoff.csv. Run r07, at the current flow and sign-off configuration,
+rebuilt the same layout byte for byte from a clean checkout and gave
+**SIGNOFF PASS** with 31 checks passed (frozen, rebuilt and levels not
+applicable), the four planted faults caught and the record matched; the
+project's own checks passed 9 of 9. signoff/pending is empty. What the run leaves out (density without metal
 fill, the scan outputs outside the equivalence check, glitch power, assumed
 supply feed points) is listed in runs/r06_release.rst. The design is much
 larger than the estimate of about 32,000 placed cells (see the
