@@ -64,3 +64,16 @@ antenna check and its planted fault among its steps:
    clock slew: the constraints set no clock-path limit
 
 accumulate_loop.rpt, written again, equals r06's.
+
+Release bars
+------------
+
+``signoff run --release`` on the same build, at commit 99cc0d3, gave
+``SIGNOFF PASS tof_ranging: 31 passed; not applicable: frozen, rebuilt,
+levels``, with nothing open. It printed one note beyond the whole run's:
+``the kit's extra rules were not run: this is a release of over 10,000
+cells``. The whole runs r06 and r07, without ``--release``, did run drc with
+the extra rules, and it passed there.
+
+CI (``.ci/run``) passed on commit 99cc0d3 in a fresh clone with an empty
+HOME: ``5 passed, 0 failed`` in 5 minutes 29 seconds.
