@@ -72,8 +72,9 @@ Release bars
 ``SIGNOFF PASS tof_ranging: 31 passed; not applicable: frozen, rebuilt,
 levels``, with nothing open. It printed one note beyond the whole run's:
 ``the kit's extra rules were not run: this is a release of over 10,000
-cells``. The whole runs r06 and r07, without ``--release``, did run drc with
-the extra rules, and it passed there.
+cells``. The whole run r07, without ``--release``, ran 862 KLayout rules
+(the extra ones included) and the release run 590; both passed with no
+marker.
 
 CI (``.ci/run``) passed on commit 99cc0d3 in a fresh clone with an empty
 HOME: ``5 passed, 0 failed`` in 5 minutes 29 seconds.
