@@ -124,7 +124,7 @@ The tool's notes, and what they leave to other checks or to nobody:
 * equiv and rtl compare with ``scan_enable`` at 0 and do not compare the
   ``scan_out`` ports. The scan path is simulated by the project's scan flush
   (``SCAN PASS`` above), which shifts a pattern through each chain and does
-  not test capture.
+  not test capture. No ATPG pattern set was generated or simulated.
 * crossings does not search mode ``shift``, and judges the structure of each
   crossing only; Gray coding and data stability are left to the bench.
 * corners: the extraction rules are nominal only; max and min RC are their
