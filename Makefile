@@ -1,6 +1,6 @@
 BUILD ?= build
 THREADS ?= 4
-LANES ?= 4
+LANES ?= 3
 export BUILD THREADS LANES
 export TMPDIR ?= /tmp
 

@@ -84,7 +84,8 @@ plan, and the bench run (``+test=NAME``) or flow run that covers it.
      - The processing table left out the peak decision and part of the
        template load.
      - minor
-     - The schedule is exact in the plan: 351 cycles against the bound of 360.
+     - The schedule is exact in the plan: 351 cycles against the bound of 360
+       at four lanes, and 417 against 424 at three.
      - workload (processing_cycles)
    * - R11
      - The sample bus runs up to 2.1 mm and the SRAM read path keeps about
@@ -147,8 +148,9 @@ plan, and the bench run (``+test=NAME``) or flow run that covers it.
      - Three lanes were rejected against a bound of 360 cycles, while the
        requirements' formula gives 424 at three lanes.
      - serious
-     - The plan states the reason that holds: the specification's goal is
-       360 cycles, which only four or more lanes meet.
+     - The plan stated the reason that held then: the specification's goal
+       was 360 cycles, which only four or more lanes meet. The goal is now the
+       formula's bound at three lanes, 424 cycles, and LANES is 3.
      - r01
    * - V3
      - The interface counted a register access against the strobe's pin cycle

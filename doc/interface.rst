@@ -217,13 +217,13 @@ N). With the output register free, the following cycles are exact:
      - P + 10
    * - Bank release: the first cycle in which a strobe can start the next
        measurement
-     - P + 321
+     - P + 387
    * - ``res_valid`` rises
-     - P + 351
+     - P + 417
 
 The processing time, counted from the cycle after P to the cycle in which
-``res_valid`` rises, is therefore 351 cycles, within the bound of
-32 x ceil(33/4) + 72 = 360. If processing starts late because a result is
+``res_valid`` rises, is therefore 417 cycles, within the bound of
+32 x ceil(33/3) + 72 = 424. If processing starts late because a result is
 waiting, every later event moves by the same number of cycles: processing
 then starts in the first cycle in which the waiting result is in the output
 register, that is, in the cycle in which ``res_valid`` is high with that
@@ -277,8 +277,8 @@ read 0.
    * - 0x00
      - ID
      - 31:0 ro
-     - 0x5446_0401
-     - 0x5446, lanes (4) in bits 15:8, revision 1 in bits 7:0
+     - 0x5446_0301
+     - 0x5446, lanes (3) in bits 15:8, revision 1 in bits 7:0
    * - 0x01
      - CONTROL
      - 0 ENABLE rw, 1 ABORT wo

@@ -218,33 +218,33 @@ number of cycles after S.
      - One idle cycle for the lanes per pass
    * - Target slot c of pass p
      - S + 16 + 33p + c
-     - c = 0..31, p = 0..8
+     - c = 0..31, p = 0..10
    * - Lane inputs for a slot
      - slot + 7
      - Window and template pair in the same cycle
    * - Bank release
-     - S + 312
+     - S + 378
      - Cycle after the last read command leaves tof_readback
    * - Last accumulate complete
-     - S + 322
+     - S + 388
      - Lane latency 4
    * - Correlation maximum known
-     - S + 328
+     - S + 394
      - Serial search over the last pass's values
    * - Fraction known
-     - S + 338
+     - S + 404
      - Ten-cycle division
    * - Delay composed, result held
-     - S + 340
+     - S + 406
      -
    * - ``res_valid`` rises
-     - S + 341
-     - P + 351 without waiting
+     - S + 407
+     - P + 417 without waiting
 
 The processing time, from the cycle after P to the rise of ``res_valid``, is
-351 cycles against the bound of 32 x ceil(33/LANES) + 72 = 360 at four
-lanes. It is 13 cycles above the first estimate of 338, 9 of them for the
-prefetch cycle of each pass.
+417 cycles against the bound of 32 x ceil(33/LANES) + 72 = 424 at three
+lanes. Each pass takes 33 cycles, 32 slots and a prefetch, so the time is
+54 + 33 ceil(33/LANES) cycles, and it was 351 against 360 at four lanes.
 
 Read-back. A read request names the first of four consecutive sample
 indices, n. Each bank reads its own row, so any four consecutive samples come
@@ -334,19 +334,19 @@ Floorplan
 
 The outline is a 3:2 rectangle set from synthesis at 56% utilization
 (standard cells with scan flops and shared ties, and macros, over the core)
-and fixed at RTL freeze. The first estimate, 0.60 mm2 of cells and 0.77 mm2
-of macros (8 x 702.83 x 136.97 um), gave a core of 2.45 mm2. Synthesis
-gives more logic than estimated (run r01): with the placement fixes of run
-r02c, 0.767 mm2 of cells with scan flops and 919 shared ties and 0.770 mm2
-of macros need a core of 1.537 / 0.56 = 2.745 mm2, which the floorplan
-stage lays out as a core of 2,035.68 x 1,349.46 um inside a die of 2,055.84
-x 1,372.14 um (a 10 um margin on each side, rounded to the rows and the
-placement grid).
+and fixed at RTL freeze. The floorplan stage sizes it from the netlist when
+no outline is set, and lays the core out inside a die with a margin of about
+10 um on each side, rounded to the rows and the placement grid. At three
+lanes, 0.700 mm2 of cells with scan flops and 879 shared ties and 0.770 mm2
+of macros (8 x 702.83 x 136.97 um) need a core of 1.470 / 0.56 = 2.625 mm2, 2.627 mm2 once rounded.
 
-The RTL was frozen at commit f6e51bf, and with it the outline: a die of
-2,055.84 x 1,372.14 um (2.821 mm2) and a core of 2,035.68 x 1,349.46 um
-(2.747 mm2), set in the flow's settings. Later RTL changes need a reason
-from a report, a review or a failing test.
+The RTL was first frozen at commit f6e51bf with four lanes, in a die of
+2,055.84 x 1,372.14 um (2.821 mm2). The change to three lanes follows
+report r01 and the review of runs r03 to r07, and freezes the RTL again with
+a die of 2,011.68 x 1,341.90 um (2,699,472 um2) and a core of 1,991.52 x
+1,319.22 um (2,627,253 um2), set in the flow's settings. The outline never
+grows: the four-lane die is the specification's ceiling on its area. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 Each SRAM has its pins on Metal2 along one long edge, and every macro faces
 its pins to the logic. The macros stand in four rows of two, with a 60 um
@@ -431,16 +431,14 @@ Size
 ----
 
 Synthesis at four lanes gives 47,582 cells and 0.66 mm2 before scan (run
-r01), and placement 53,471 cells with buffers and 1,134 shared ties (run
-r02c). The four lanes take 44% of the synthesized cells, 5,298 each. Three
-lanes would come nearest the first estimate of 32,000 placed cells, and
-their processing time of 417 cycles meets the requirements' formula at three
-lanes (424 cycles). The specification's throughput goal is 360 cycles,
-however, and only four or more lanes meet it, so LANES is 4.
+r01), and the four lanes take 44% of them, 5,298 each. Three lanes give
+42,280 cells and come nearest the planned size, so LANES is 3, and the
+processing goal is the requirements' bound at three lanes, 424 cycles. The
+planned size, first estimated at 32,000 placed cells, is about 50,000 at
+three lanes. The design is neither padded nor cut to approach the estimate.
 
-The frozen RTL gives 48,140 synthesized cells with scan flops, and the final
-layout 56,695 placed cells with the clock trees and repair buffers, fill
-left out, at 60.5% utilization of the frozen core (run r06).
+The RTL at three lanes gives 42,762 synthesized cells, of which 5,905 are
+flops and 49 clock gates, and 0.608 mm2 of cells before scan.
 
 Test
 ----

@@ -2,7 +2,7 @@ Verification
 ============
 
 The design is checked against a bit-exact reference model (model/tof_model.py)
-by one self-checking testbench (tb/tof_ranging_tb.sv). The model implements
+by a self-checking testbench (tb/tof_ranging_tb.sv). The model implements
 the arithmetic of the plan and the behaviour of the interface at the pins:
 strobe acceptance, the exact event cycles of processing, back-pressure,
 BUSY and refused writes, ABORT, the register file and both resets. The
@@ -68,47 +68,109 @@ Runs
 Every run checks that ``reg_rdata`` changes only at cfg_clk edges while a
 request waits for its acknowledge, and that it holds from the rise of
 ``reg_ack`` until ``reg_req`` has been seen low. The eight runs take about
-7 s on the RTL.
+5 s on the RTL.
+
+At three lanes all eight runs pass (``signoff run signoff/tof_ranging.toml
+--only lock,design,bench``). The workload gives processing_cycles 417, the
+cycles from the one after P to the rise of ``res_valid``, against the bound
+of 32 x ceil(33/3) + 72 = 424, and capture_cycles 4096. Every result agrees
+with the model in value and cycle.
 
 The 2^16-shot case (tests/long/) runs for about 16.8 million cycles and two
 minutes, outside sign-off. It drives the sums to their largest value and
-DROPPED to saturation.
+DROPPED to saturation, and it passes at three lanes.
+
+Test-mode bench
+---------------
+
+Two rules of the specification are seen only inside the design: with
+``scan_mode`` high the SRAM enables are held low, and outside test mode a
+clock gate passes a pulse only in a cycle that its enable selects, so an
+accumulator rests between its folds. The design's own bench judges the ports
+alone, because gatesim runs it on netlists and sign-off does not let it
+reach into the design. A second bench, tb/tof_ranging_test_mode_tb.sv
+(``+test=test_mode``), binds two checkers to the kit cells, which keep their
+pin names in the RTL and in the mutated netlist:
+
+* at every SRAM (RM_IHPSG13_2P_256x32_c2_bm_bist), A_MEN and B_MEN are low
+  at each clock edge with ``scan_mode`` high, and the run fails unless the
+  banks requested some read or write (A_REN or B_WEN) in those cycles.
+* at every clock gate (sg13g2_slgcp_1), GCLK does not rise after a low phase
+  in which GATE was low and ``scan_mode`` was low.
+
+The run processes a two-shot measurement with ``scan_mode`` low, then raises
+``scan_mode`` from the final shot's capture into the processing reads, which
+gives 1,828 clock edges at which an SRAM has a read or write requested in
+test mode. It ends with both resets and a single-shot measurement. It checks no result values. Sign-off runs it as an
+extra bench (``[[extra_bench]]``) in the coverage and mutant checks only, so
+it counts neither at a release nor in gatesim.
 
 Mutants
 -------
 
-The sign-off mutant check catches 27 of 30 mutants over all modules and 19
-of 20 in control logic. The survivors change nothing that the specification
-lets one observe at the ports:
+At three lanes, the design's own bench catches 27 of 30 mutants over all
+modules and 19 of 20 in control logic (``signoff run
+signoff/tof_ranging.toml --only coverage,mutants,faults``). With the
+test-mode bench added as an extra bench, the check catches 28 of 30 and 20
+of 20.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Mutant
-     - Reason
+     - Outcome
+   * - SRAM memory enable of port A stuck at 1 (reference bank 1)
+     - Caught by the test-mode bench: A_MEN is high with ``scan_mode`` high.
+   * - Test pin of a lane's accumulator clock gate stuck at 1 (lane 2)
+     - Caught by the test-mode bench: the gated clock pulses in every cycle,
+       with its enable low, from the start of the run.
    * - ``u_target_peak.sum_valid`` never reset
-     - It loads ``fin_valid``, which the same reset clears, at the first edge
-       inside the reset, and its reader is held in reset until then.
-   * - ``command_first`` of a target bank never reset
-     - The same pattern with ``cap_first``.
-   * - Test pin of a lane's accumulator clock gate stuck at 1
-     - The accumulator then also adds held products between slots, but its
-       value is taken only in the cycle of its final fold, and the first slot
-       of every pass clears it.
-   * - SRAM memory enable of port A stuck at 1
-     - In functional mode the enable equals the read enable already. The
-       difference appears only in test mode, where no port behaviour depends
-       on SRAM reads.
+     - Survives. Proved equivalent, see below.
+   * - ``command_first`` of target bank 1 never reset
+     - Survives. Proved equivalent, see below.
+
+The two survivors load a flop that the same reset clears (``fin_valid`` and
+``cap_first``), and their only readers are held in reset. They differ from
+the original only in a cycle with the reset asserted, so no test at the
+ports can catch them, and sign-off keeps them as survivors.
+
+Equivalence of the reset survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tb/equivalence/reset_mutants.tcl proves both mutants equivalent to the
+original. It is run by hand from the project root with the kit in
+``PDK_ROOT``, and takes about two minutes::
+
+    yosys -c tb/equivalence/reset_mutants.tcl
+
+The proof covers tb/equivalence/tof_capture_to_peak.v, which holds
+tof_capture, a target bank and the target peak finder wired as in
+tof_ranging. The mutant is made as the mutant check makes it, by taking the
+asynchronous reset off the one flop. The SRAM is cut out of both copies, its
+read data become one shared input, and its other pins become outputs that
+must agree. Yosys matches every other signal by name and proves, from any
+common start state, that every matched signal and every output agrees in
+every cycle. A BMC of six cycles gives the base case, and equiv_induct gives
+the induction step.
+
+Each asynchronous reset is modelled at the clock edges (async2sync), so every
+reset spans at least one clk edge. In functional mode the reset synchronizer
+ensures this. In test mode the pin reaches the flops directly, and the
+interface's minimum of 4 clk cycles for ``rst_n`` ensures it. A shorter reset
+in test mode lies outside the specification and is not covered.
+
+As a check of the proof, the same script with a lost reset on the capture
+state (``yosys -p "tcl tb/equivalence/reset_mutants.tcl u_capture.state"``)
+fails in the base case.
 
 Planted faults
 --------------
 
 Sign-off's faults check plants four patches of tests/cases/faults/ in a copy of
 the project, each undoing the fix of one serious finding of the design
-review, and requires the bench run that tests that fix to fail. With
-``signoff run --only faults`` on the commit that added them, all four were
-caught:
+review, and requires the bench run that tests that fix to fail. At three
+lanes all four are caught:
 
 .. list-table::
    :header-rows: 1
@@ -119,12 +181,11 @@ caught:
      - Caught by
    * - ``start_over_pending_result``: processing starts while a result waits
      - S1
-     - backpressure (section backpressure_three, wrong result), and
-       registers
+     - backpressure (section backpressure_three, wrong result)
    * - ``config_unlocked_at_accept``: BUSY and the configuration lock start
        one cycle late
      - S3
-     - registers (section registers_gate_05, shot 1 with the new gate)
+     - registers (section registers_gate_04, shot 1 with the new gate)
    * - ``abort_ignored``: CONTROL.ABORT has no effect
      - S4
      - registers (section registers_abort, BUSY still set)
@@ -142,7 +203,8 @@ term from both.
 Coverage
 --------
 
-The eight runs reach every line (519) and every branch (229) of the RTL.
+At three lanes the eight runs reach every line (517) and every branch (229)
+of the RTL, and so do the nine runs with the test-mode bench.
 
 Not covered by simulation
 -------------------------
@@ -150,4 +212,5 @@ Not covered by simulation
 SHOTS = 16 combined with a large gate delay is too long to simulate. The
 SRAM model runs with the kit's functional switch, without its timing checks.
 The gate-level runs of sign-off (gatesim) and the scan shift simulation use
-the final netlist.
+the final netlist, and were not run for the change to three lanes. The
+test-mode bench runs on the RTL and on the mutants only.

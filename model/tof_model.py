@@ -11,10 +11,15 @@ import sys
 
 MASK32 = 0xFFFFFFFF
 
+# correlator lanes, as the RTL's LANES. A pass of 33 cycles serves LANES lags,
+# so ceil(33 / LANES) passes cover the 33 lags.
+LANES = 3
+PASSES = (33 + LANES - 1) // LANES
+
 # event cycles after P, the pin cycle of row 255 of the final window
 PROCESS_START = 10
-BANK_RELEASE = 321
-RESULT_VALID = 351
+BANK_RELEASE = 24 + 33 * PASSES
+RESULT_VALID = 54 + 33 * PASSES
 
 # an ABORT ends a measurement only when counted at least this many cycles before
 # the cycle S in which its processing starts (P + 8 without waiting)
@@ -30,7 +35,7 @@ LAG_MIN = -16
 LAG_MAX = 16
 MAX_SHOTS_LOG2 = 16
 
-ID_VALUE = 0x54460401
+ID_VALUE = 0x54460001 | (LANES << 8)
 
 ADDR_ID = 0x00
 ADDR_CONTROL = 0x01
@@ -700,7 +705,7 @@ def self_test():
     trace = device.trace()
     final = 100 + 256 * 15 + 255
     expect(trace["marks"] == [(100, final)], "one measurement")
-    expect(trace["results"][0][0] == final + RESULT_VALID, "result at P + 351")
+    expect(trace["results"][0][0] == final + RESULT_VALID, "result at P + %d" % RESULT_VALID)
     expect(device.registers.dropped == 2, "two strobes dropped before the bank release")
 
     # the strobe in the bank release cycle starts the next measurement

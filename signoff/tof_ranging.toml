@@ -15,6 +15,31 @@ gds = "$build/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The flow, sign-off and the hand-off views time the cells with the kit's own
+# Liberty (revision 0.1.4), which is later than the flow platform's copy
+# (0.1.3) that sign-off would read by default.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# Test-mode rules seen only inside the design: scan_mode holds the memory
+# enables of every SRAM low, and a gated clock pulses only for its enable.
+[[extra_bench]]
+top = "tof_ranging_test_mode_tb"
+files = ["tb/tof_ranging_test_mode_tb.sv"]
+plusargs = ["+test=test_mode"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -432,12 +432,17 @@ def workload():
     amplitudes = [260, 1900, 720, 1350, 470]
     cycle = first
     for m in range(len(positions)):
+        final = cycle + 16 * 256 - 1
         for k in range(18):
             # the last two of each 18 fall before the bank release and are dropped
             target, reference = shot_echo(s.rng, 0, positions[m], 121, amplitudes[m], 1500)
             s.strobe(cycle, target, reference)
-            if k >= 16:
+            # the count after each drop, once while busy and once after the result
+            if k == 16:
                 s.wait_until(cycle + 100)
+            if k == 17:
+                s.wait_until(final + tm.RESULT_VALID + 1 - ACCESS_SPACING)
+            if k >= 16:
                 s.read(tm.ADDR_DROPPED)
                 s.read(tm.ADDR_STATUS)
             cycle += 256
@@ -660,7 +665,7 @@ def registers():
     final = first + 7 * 256 + 10 + 255
     # the result enters the output register while res_ready is low, so BUSY falls
     s.ready(final + 100, 0)
-    s.wait_until(final + 400)
+    s.wait_until(final + tm.RESULT_VALID + 50)
     s.read(tm.ADDR_STATUS)
     s.write(tm.ADDR_OFFSET, 0x20000)
     s.write(tm.ADDR_GATE, 0)
@@ -1190,13 +1195,13 @@ def corners():
 
     # rounding in each bank's scaling of the peak finders: the odd sum wins a tie only
     # when it is rounded up
-    for lane in range(4):
-        s = corner_section("corner_rounding_%d" % lane, shots=5)
+    for bank in range(tm.WINDOW // tm.ROWS):
+        s = corner_section("corner_rounding_%d" % bank, shots=5)
         start = s.cursor + 20
         for k in range(32):
             odd = 999 if k == 31 else 1000
-            s.strobe(start + 256 * k, [delta(window_offset(0, 400 + lane), odd)],
-                     [delta(window_offset(0, 100 + lane), odd), delta(window_offset(0, 105 + lane), 1000)])
+            s.strobe(start + 256 * k, [delta(window_offset(0, 400 + bank), odd)],
+                     [delta(window_offset(0, 100 + bank), odd), delta(window_offset(0, 105 + bank), 1000)])
         s.wait_until(start + 256 * 32 + 450)
         sections.append(s.finish(s.cursor + 40))
 

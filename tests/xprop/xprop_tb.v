@@ -163,7 +163,7 @@ module xprop_tb;
         repeat (4) @(posedge cfg_clk);
 
         access(1'b0, 8'h00, 32'd0, data);
-        if (data !== 32'h5446_0401)
+        if (data !== 32'h5446_0301)
             fail("ID reads wrong");
         access(1'b1, 8'h03, 32'd0, data);
         access(1'b1, 8'h01, 32'd1, data);

@@ -5,7 +5,7 @@ SoC, hardened as one flat macro on IHP SG13G2 at 137 MHz. It averages the
 echoes of up to 65,536 laser shots on a target and a reference channel in
 eight two-port SRAMs, finds the coarse peak of each channel, correlates the
 target against a 64-sample template from the reference echo over 33 lags in
-four lanes, refines the peak to 1/256 sample, corrects for amplitude walk and
+three lanes, refines the peak to 1/256 sample, corrects for amplitude walk and
 a calibrated offset, and delivers a range-checked delay on a valid/ready
 stream. The specification is in doc/plan.rst and doc/interface.rst.
 
