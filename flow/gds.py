@@ -62,5 +62,9 @@ if len(streamed.top_cells()) != 1:
 if errors:
     raise RuntimeError("gds: " + "; ".join(errors))
 
-streamed.write(out_gds)
+# no date stamps, so that a rebuild from the same layout is byte for byte
+# the same
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+streamed.write(out_gds, save)
 print(f"gds: {out_gds}, {streamed.cells()} cells")

@@ -1,6 +1,7 @@
 view_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-view_files := $(addprefix $(BUILD)/views/tof_ranging,.gds .lef .v _func.sdc _shift.sdc \
-	$(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef))
+view_modes := func shift
+view_files := $(addprefix $(BUILD)/views/tof_ranging,.gds .lef .v _scan.json \
+	$(foreach mode,$(view_modes),_$(mode).sdc) $(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef))
 checks := $(BUILD)/signoff
 # sign-off's own run may use more cores than the flow's pinned THREADS
 SIGNOFF_JOBS ?= $(THREADS)
@@ -8,7 +9,8 @@ kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 sram_models := $(kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: views signoff signoff-run check-scan check-xprop check-tm2 check-tm2-fault check-antenna check-antenna-fault check-loop check-clock-slew
+.PHONY: views signoff signoff-run check-scan check-xprop check-tm2 check-tm2-fault check-antenna check-antenna-fault check-loop check-clock-slew \
+	check-sdc check-sdc-fault check-liberty check-liberty-fault check-scan-description check-scan-description-fault
 
 views: $(view_files)
 
@@ -26,14 +28,23 @@ $(BUILD)/views/tof_ranging.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/views/tof_ranging_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's SDC is written to stand alone, with the sign-off helper's
+# reference pins resolved on the final layout. The slack of the mode's own SDC
+# in the same session is kept for check-sdc.
+$(BUILD)/views/tof_ranging_%.sdc $(BUILD)/reports/handoff/%_slack.rpt: constraints/%.sdc $(BUILD)/8_final.odb flow/handoff_sdc.tcl flow/common.tcl
+	@mkdir -p $(BUILD)/logs
+	MODE=$* openroad -exit -no_splash -no_init -threads $(THREADS) -log $(BUILD)/logs/views_$*_sdc.log flow/handoff_sdc.tcl
+
+$(BUILD)/views/tof_ranging_scan.json: $(BUILD)/8_final.odb $(BUILD)/views/tof_ranging_shift.sdc flow/scan_description.tcl flow/scan.tcl flow/common.tcl
+	@mkdir -p $(BUILD)/logs
+	openroad -exit -no_splash -no_init -log $(BUILD)/logs/views_scan.log flow/scan_description.tcl
 
 # sign-off
 # signoff's own run comes first, then the checks that it does not make. Every
 # step runs, and the closing line counts those that passed and failed.
-signoff_steps := signoff-run check-scan check-xprop check-tm2 check-tm2-fault check-antenna check-antenna-fault check-loop check-clock-slew
+signoff_steps := signoff-run check-scan check-xprop check-tm2 check-tm2-fault check-antenna check-antenna-fault check-loop check-clock-slew \
+	check-sdc check-sdc-fault check-liberty check-liberty-fault check-scan-description check-scan-description-fault \
+	check-reset-proof check-reset-proof-fault
 
 signoff: views
 	@passed=0; failed=0; \
@@ -131,3 +142,82 @@ check-clock-slew:
 		echo "clock slew: the constraints limit clock-path slew, which no own check measures yet"; exit 1; \
 	fi
 	@echo "clock slew: the constraints set no clock-path limit"
+
+# hand-off SDC in plain OpenSTA on the netlist and SPEF views, one corner a
+# session, against the slack of the mode's own SDC in the flow
+sdc_views := $(foreach mode,$(view_modes),$(BUILD)/views/tof_ranging_$(mode).sdc $(BUILD)/reports/handoff/$(mode)_slack.rpt) \
+	$(BUILD)/views/tof_ranging.v $(foreach corner,$(view_corners),$(BUILD)/views/tof_ranging_$(corner).spef)
+
+check-sdc: $(sdc_views)
+	@mkdir -p $(checks)/sdc
+	@failed=0; \
+	for mode in $(view_modes); do \
+		for corner in $(view_corners); do \
+			log=$(checks)/sdc/$${mode}_$$corner.log; \
+			MODE=$$mode CORNER=$$corner sta -no_splash -threads $(THREADS) -exit flow/handoff_sdc_check.tcl > $$log 2>&1 || failed=1; \
+			grep -h "^sdc \|^Error" $$log || { echo "sdc $$mode $$corner: no result, see $$log"; failed=1; }; \
+		done; \
+	done; \
+	test $$failed -eq 0
+
+# the functional SDC with the sample bus delays cut from their reference pin
+check-sdc-fault: $(sdc_views)
+	@mkdir -p $(checks)/sdc
+	sed -f tests/cases/sdc_fault.sed $(BUILD)/views/tof_ranging_func.sdc > $(checks)/sdc/fault.sdc
+	@if cmp -s $(BUILD)/views/tof_ranging_func.sdc $(checks)/sdc/fault.sdc; then echo "sdc: the planted edit changed nothing"; exit 1; fi
+	@if SDC=$(checks)/sdc/fault.sdc MODE=func CORNER=slow_1p08V_125C sta -no_splash -threads $(THREADS) -exit \
+		flow/handoff_sdc_check.tcl > $(checks)/sdc/fault.log 2>&1; then \
+		cat $(checks)/sdc/fault.log; echo "sdc: the check passed constraints that time the sample bus from the ideal clock"; exit 1; \
+	fi
+	grep "time the views apart" $(checks)/sdc/fault.log
+
+# Liberty views against the netlist and SPEF views, one corner a session
+check-liberty: $(foreach corner,$(view_corners),$(BUILD)/views/tof_ranging_$(corner).lib) $(sdc_views)
+	@mkdir -p $(checks)/liberty
+	@failed=0; \
+	for corner in $(view_corners); do \
+		log=$(checks)/liberty/$$corner.log; \
+		CORNER=$$corner sta -no_splash -threads $(THREADS) -exit flow/liberty_check.tcl > $$log 2>&1 || failed=1; \
+		grep -h "^liberty \|^  \|^Error" $$log || { echo "liberty $$corner: no result, see $$log"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# the fast view with one clock to output table moved by 5 ps
+check-liberty-fault: $(BUILD)/views/tof_ranging_fast_1p32V_m40C.lib $(sdc_views)
+	@mkdir -p $(checks)/liberty
+	tclsh tests/cases/liberty_fault.tcl $(BUILD)/views/tof_ranging_fast_1p32V_m40C.lib $(checks)/liberty/fault.lib
+	@if LIBERTY=$(checks)/liberty/fault.lib CORNER=fast_1p32V_m40C sta -no_splash -threads $(THREADS) -exit \
+		flow/liberty_check.tcl > $(checks)/liberty/fault.log 2>&1; then \
+		cat $(checks)/liberty/fault.log; echo "liberty: the check passed a view with a shifted arc"; exit 1; \
+	fi
+	grep "^  res_valid rising_edge clk cell_rise" $(checks)/liberty/fault.log
+
+# scan description against the chains that tests/scan traces
+$(checks)/scan/chains.txt: $(BUILD)/8_final.odb tests/scan/chains.tcl
+	@mkdir -p $(@D)
+	openroad -exit -no_splash -no_init -log $(checks)/scan/chains.log tests/scan/chains.tcl
+
+check-scan-description: $(BUILD)/views/tof_ranging_scan.json $(checks)/scan/chains.txt
+	python3 flow/scan_check.py $^
+
+# the description with the last flop of chain 6 left out
+check-scan-description-fault: $(BUILD)/views/tof_ranging_scan.json $(checks)/scan/chains.txt
+	python3 tests/cases/scan_description_fault.py $< $(checks)/scan/fault.json
+	@if python3 flow/scan_check.py $(checks)/scan/fault.json $(checks)/scan/chains.txt > $(checks)/scan/fault.txt; then \
+		cat $(checks)/scan/fault.txt; echo "scan: the check passed a description with a chain one flop short"; exit 1; \
+	fi
+	grep "^scan: chain 6: .* flops described, .* traced" $(checks)/scan/fault.txt
+
+# The two flops whose lost reset no bench run shows are proved equivalent to
+# the design from any common start state.
+check-reset-proof:
+	@mkdir -p $(checks)/reset_proof
+	yosys -q -l $(checks)/reset_proof/proof.log -c tb/equivalence/reset_mutants.tcl
+
+# a flop whose lost reset does show must fail the same proof
+check-reset-proof-fault:
+	@mkdir -p $(checks)/reset_proof
+	@if yosys -q -l $(checks)/reset_proof/fault.log -p "tcl tb/equivalence/reset_mutants.tcl u_capture.state" > /dev/null 2>&1; then \
+		echo "reset proof: the proof passed a flop whose lost reset changes the outputs"; exit 1; \
+	fi
+	grep -m1 "proof did fail" $(checks)/reset_proof/fault.log

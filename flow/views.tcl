@@ -58,6 +58,18 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 adjust_rc -cc_factor $capacitance -gndc_factor $capacitance
 write_spef $views/tof_ranging_$view.spef
+
+# write_spef stamps the time of writing, which is left empty so that a
+# rebuild from the same layout is byte for byte the same.
+set spef [open $views/tof_ranging_$view.spef]
+set text [read $spef]
+close $spef
+if {![regsub -line {^\*DATE ".*"$} $text {*DATE ""} text]} {
+    error "views: no *DATE line in tof_ranging_$view.spef"
+}
+set spef [open $views/tof_ranging_$view.spef w]
+puts -nonewline $spef $text
+close $spef
 read_spef $views/tof_ranging_$view.spef
 
 # functional constraints
