@@ -6,8 +6,9 @@ set reports $build/reports/4_place
 file mkdir $reports
 set_thread_count $threads
 
-read_liberty $cell_lib(slow)
-read_liberty $sram_lib(slow)
+define_corners slow
+read_liberty -corner slow $cell_lib(slow)
+read_liberty -corner slow $sram_lib(slow)
 read_db $build/3_pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,7 +21,7 @@ set sdc_log [read [open $reports/sdc.log]]
 if {[regexp -line {^.*(WARNING|ERROR) STA.*$} $sdc_log message]} {
     error "place: $sdc: $message"
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow/rc.tcl
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1

@@ -4,7 +4,7 @@ source $flow/stage.tcl
 open_stage 6_route 5_cts.odb {slow fast}
 
 # TopMetal2 belongs to the SoC, so no signal goes above TopMetal1.
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow/rc.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -39,8 +39,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
 estimate_parasitics -global_routing
 
+# The estimate on global routes still reads the worst paths about 0.35 ns
+# better than their extraction (runs/rc_correlation.rst), because long
+# Metal4 and Metal5 runs couple more than a value per layer shows, so setup
+# is repaired with that much in hand.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.35
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin 0.05
@@ -96,6 +100,8 @@ write_db $build/6_route.odb
 # corner and 12% down at the fast one, and so does each SPEF here.
 extract_corners 6_route {slow 1.12 fast 0.88}
 corner_summary $reports/summary.rpt "detailed route, extracted"
+file delete $reports/clock_tree.rpt
+report_clock_tree $reports/clock_tree.rpt "detailed route, extracted"
 
 report_corner_paths
 report_clock_skew -setup > $reports/skew.rpt

@@ -3,7 +3,7 @@ source $flow/common.tcl
 source $flow/stage.tcl
 open_stage 7_eco 6_route.odb {slow fast}
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow/rc.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -61,6 +61,7 @@ if {$electrical > 0} {
 # from a global route, which a net with wires does not have (RSZ-0074). The
 # nets of the failing endpoints lose their wires first, so that the
 # database no longer counts as routed.
+set failing 0
 if {$worst < 0} {
     foreach corner {slow fast} {
         foreach side {max min} {
@@ -68,6 +69,7 @@ if {$worst < 0} {
                 -group_path_count 10000 -endpoint_path_count 1] {
                 set net [sta::sta_to_db_net [get_nets -of_objects [$path_end pin]]]
                 dict set touched [$net getName] $net
+                incr failing
             }
         }
     }
@@ -84,6 +86,9 @@ if {$worst < 0} {
     set_case_analysis 0 [get_ports scan_enable]
     set_dont_use $::env(SYNTH_DONT_USE)
 }
+set out [open $reports/summary.rpt a]
+puts $out "failing endpoints $failing"
+close $out
 corner_summary $reports/summary.rpt "repaired, changed nets estimated"
 
 # placement of new and resized cells

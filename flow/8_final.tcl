@@ -15,14 +15,15 @@ write_verilog $build/final.v
 # extracted timing
 # The rules are nominal. Sign-off takes their capacitance 12% up at the slow
 # corner and 12% down at the fast one, and so does each SPEF here.
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow/rc.tcl
 extract_corners final {slow 1.12 typ 1.0 fast 0.88}
 set ::clock_tree_built 1
 read_sdc [file dirname $flow]/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-file delete $reports/summary.rpt
+file delete $reports/summary.rpt $reports/clock_tree.rpt
 corner_summary $reports/summary.rpt "final, extracted"
+report_clock_tree $reports/clock_tree.rpt "final, extracted"
 
 file delete $reports/skew.rpt $reports/latency.rpt
 report_corner_paths

@@ -38,12 +38,16 @@ proc corner_summary {file title} {
 # Extracts the routed wires, writes build/PREFIX_CORNER.spef for each corner
 # and reads it. The extraction rules are nominal: each corner scales their
 # capacitance by its factor (relative to the extraction, not cumulative), as
-# sign-off does. Extraction drops the router's patches, so a stage writes its
-# database first.
+# sign-off does. The cuts take the technology LEF's resistance, as sign-off
+# sets them. Extraction drops the router's patches, so a stage writes its database
+# first.
 proc extract_corners {prefix factors} {
     global build
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     foreach {corner factor} $factors {
         adjust_rc -cc_factor $factor -gndc_factor $factor
         write_spef $build/${prefix}_$corner.spef
@@ -79,4 +83,27 @@ proc accumulate_registers {} {
         }
     }
     return $accumulate
+}
+
+# Insertion and skew of each clock at each corner, appended to a file under
+# a title: the earliest and latest clock arrival at its registers, and their
+# difference.
+proc report_clock_tree {file title} {
+    global stage_corners
+    set out [open $file a]
+    puts $out $title
+    foreach corner $stage_corners {
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            sta::redirect_string_begin
+            report_clock_latency -scenes $corner -clock $name -digits 3
+            set latency [sta::redirect_string_end]
+            if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+) latency$} $latency -> low high]} {
+                error "report_clock_tree: no latency of $name at $corner"
+            }
+            puts $out [format "  %-4s  %-8s  insertion %6.3f to %6.3f ns  skew %6.3f ns" \
+                $corner $name $low $high [expr {$high - $low}]]
+        }
+    }
+    close $out
 }
