@@ -1,5 +1,5 @@
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 LANES ?= 3
 export BUILD THREADS LANES
 export TMPDIR ?= /tmp
@@ -90,3 +90,4 @@ clean:
 include flow/place.mk
 include flow/route.mk
 include flow/views.mk
+include flow/doc.mk

@@ -1,111 +1,399 @@
 Integration notes
 =================
 
-tof_ranging is delivered as a hard macro with its GDS, LEF, Liberty views at
-the slow, typical and fast corners, the final netlist, SPEF and the SDC of
-each mode. This document lists what the SoC must provide and what it can
-rely on.
+tof_ranging is delivered to the SoC as one flat hard macro on IHP SG13G2. It
+runs on the compute clock ``clk`` at 137 MHz and the register clock
+``cfg_clk`` at 50 MHz, draws on Metal1 to TopMetal1, and leaves TopMetal2 to
+the SoC, whose supply grid lands on the macro's TopMetal1 straps. This
+document gives what the SoC can rely on at the macro's boundary and what it
+must provide. The behaviour at the ports is defined in the interface
+specification.
 
 Views
 -----
 
+The build writes every view from the final layout into its views folder.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 32 50
 
    * - View
+     - File
      - Contents
-   * - GDS
-     - Layout of the macro, cell ``tof_ranging``, standard cells and the
-       eight SRAMs included
-   * - LEF
-     - Abstract with pins and obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - Timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-       (1.32 V, -40 C), each written in a session of its own
-   * - Netlist, SPEF
-     - Final Verilog netlist and its extracted parasitics
-   * - SDC
-     - constraints/func.sdc and constraints/shift.sdc
+   * - Layout
+     - ``tof_ranging.gds``
+     - Cell ``tof_ranging`` with the standard cells and the eight SRAMs. It
+       holds no metal fill.
+   * - Abstract
+     - ``tof_ranging.lef``
+     - Outline, signal pins, the VDD and VSS straps on TopMetal1, and
+       obstructions over the whole macro on Metal1 to TopMetal1
+   * - Netlist
+     - ``tof_ranging.v``
+     - Final Verilog netlist with the scan chains, without fill cells
+   * - Timing models
+     - ``tof_ranging_slow_1p08V_125C.lib``,
+       ``tof_ranging_typ_1p20V_25C.lib``,
+       ``tof_ranging_fast_1p32V_m40C.lib``
+     - Port arcs at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C), each written by write_timing_model from the routed
+       layout and its parasitics in a session of its own
+   * - Parasitics
+     - ``tof_ranging_<corner>.spef``, one for each corner above
+     - Extraction of the routed layout, with the capacitance 12% above
+       nominal at slow and 12% below it at fast
+   * - Constraints
+     - ``tof_ranging_func.sdc``, ``tof_ranging_shift.sdc``
+     - The constraints of the functional and the scan shift mode, each
+       standing alone, with its reference pins resolved on the final layout
+   * - Scan description
+     - ``tof_ranging_scan.json``
+     - The shift settings and, for each chain, its ports, clock, port
+       delays, flops in shift order and lockup latches
+
+The flow's own constraints take the reference pins of their port delays from
+a helper of the sign-off tool, which measures the clock arrival on the
+layout. The mode SDCs handed over replace each call of the helper with the
+register clock pin that it returned and add ``set_propagated_clock``, so any
+STA tool reads them as they are.
+
+The two mode SDCs and the scan description are committed with the design,
+and sign-off's rebuilt check compares each committed copy with the view that
+the build writes. A layout change that moves a reference pin or a scan chain
+therefore fails sign-off until the new views are committed. The project's own
+checks hold the views to the layout as well. The mode SDCs must give the
+netlist and SPEF views the worst slack that the flow's constraints give the
+layout to within 2 ps, the Liberty arcs must agree with timing of the layout
+at each corner to within 1 ps, and the scan description must name the chains
+traced in the netlist.
+
+The tables of pins, port timing, supply straps and scan chains in this
+document are generated from the delivered views by ``make
+integration-tables``, so they describe the same layout.
 
 Figures of the delivered layout
 -------------------------------
 
-From the release run r06 (sign-off's report; slow is 1.08 V, 125 C, typical
-1.20 V, 25 C, fast 1.32 V, -40 C):
+The figures come from sign-off's report on the delivered layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 55 45
 
    * - Figure
      - Value
-   * - Outline
-     - 2,055.84 x 1,372.14 um (2.821 mm2)
-   * - Mean clock arrival at the registers, ``clk``
-     - 1.978 ns slow, 1.268 ns typical, 0.869 ns fast
-   * - Mean clock arrival at the registers, ``cfg_clk``
-     - 0.641 ns slow, 0.415 ns typical, 0.284 ns fast
-   * - Setup and hold slack inside the macro
-     - +0.201 ns (slow), +0.047 ns (fast)
-   * - Power on the workload, typical
-     - 102.2 mW, of which 41.9 mW in the SRAMs and 25.1 mW in the clock trees
-   * - Static drop inside the macro
-     - 0.35%, with one feed point at mid-height of each TopMetal1 strap
+   * - Die outline
+     -
+   * - Setup slack inside the macro, functional mode, slow corner
+     -
+   * - Hold slack inside the macro, functional mode, fast corner
+     -
+   * - Setup and hold slack, shift mode, worst corner
+     -
+   * - Mean clock arrival at the registers of ``clk``, slow, typical and
+       fast
+     -
+   * - Mean clock arrival at the registers of ``cfg_clk``, slow, typical
+       and fast
+     -
+   * - Power on the workload at the typical corner, of which SRAMs and
+       clock trees
+     -
+   * - Static IR drop inside the macro, worst rail
+     -
 
-The Liberty views are written by write_timing_model from the routed layout
-with its parasitics, so their arcs include the macro's clock trees. Time the
-macro's ports at the SoC with those views, one corner at a time.
+Pin map
+-------
 
-Power
------
+Signal pins lie on the west, east and south edges, at least two routing
+tracks apart. Pins on the west and east edges are on Metal3 and those on the
+south edge on Metal2. The north edge has no pin. Each group of ports is
+placed beside the logic that it serves:
 
-The supply pins VDD and VSS are TopMetal1 straps. The SoC's TopMetal2 grid
-lands on them through TopVia2. The macro uses no TopMetal2, so SoC routing
-and straps may cross it on that layer. The static drop inside the macro is
-held within 3% of the supply, and that share of the SoC's drop budget must be
-left to the macro.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Region
+   * - West
+     - ``smp_reference[23:0]``
+     - Channel N, beside reference banks 0 and 1
+   * - West
+     - ``smp_target``, ``smp_strobe``, ``clk``, ``rst_n``
+     - Centre band, beside the target banks
+   * - West
+     - ``smp_reference[47:24]``
+     - Channel S, beside reference banks 2 and 3
+   * - East
+     - ``res_*``, ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
+     - Whole edge
+   * - South
+     - ``scan_in``, ``scan_out``, ``scan_enable``, ``scan_mode``
+     - East of the south row of SRAMs
+
+Within its region each pin is placed for the shortest wire, so the bits of a
+bus are not in order. The tables give the centre of every pin from the LEF,
+along each edge from south to north or from west to east. A run of three or
+more bits placed in order at an even pitch is given as one row.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pin map
+   :end-before: .. end pin map
 
 Clocks and resets
 -----------------
 
-``clk`` and ``cfg_clk`` are independent. Both resets must meet the minimum
-lengths of the interface document, and each may be asserted alone at any
-time. The SoC must not assume that a register access is lost in a compute
-reset: a request without ``reg_ack`` is performed after the reset ends.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - Frequency
+     - Period
+     - Domain
+   * - ``clk``
+     - 137 MHz
+     - 7.30 ns
+     - Everything but the register port's side of its crossing
+   * - ``cfg_clk``
+     - 50 MHz
+     - 20 ns
+     - Register port, asynchronous to ``clk``
+
+The constraints time the macro with a setup uncertainty of 3% of each period
+(0.219 ns on ``clk``, 0.6 ns on ``cfg_clk``) and a hold uncertainty of 50 ps,
+which must cover the jitter of the SoC's clocks. The only paths between the
+two clocks are the register port's crossings inside the macro, so the SoC
+needs no phase or frequency relation between them. Each clock drives its own
+tree inside the macro. The Liberty views give the insertion delay of each
+tree as the minimum and maximum clock tree path of its clock pin, listed with
+the port timing below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Reset
+     - Released on
+     - Minimum low time
+   * - ``rst_n``
+     - ``clk``
+     - 4 cycles of ``clk``, and also 2 cycles of ``cfg_clk`` when that clock
+       runs
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 4 cycles of ``cfg_clk`` and 4 cycles of ``clk``, which must run
+       during the reset
+
+Both resets are active low. They assert asynchronously and are released by
+two-flop synchronizers two cycles of their own clock after the pin rises, so
+the SoC can release them at any time. Either reset may be asserted alone at
+any time, with the effects given in the interface specification, section
+Resets. The SoC must not assume that a register access is lost in a compute
+reset, because a request without ``reg_ack`` waits through it and is
+performed after the release.
+
+The Liberty views give ``rst_n`` and ``cfg_rst_n`` setup arcs and no hold
+arc. These arcs stand for the macro's own bound on the path from each reset
+pin to its synchronizers, one period of the synchronizer's clock, and not for
+a synchronous release.
 
 Port timing
 -----------
 
+The port budgets of the functional mode are given against the clock of each
+port group:
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 44 14 21 21
 
    * - Ports
-     - Budget
-     - Reference
+     - Clock
+     - Delay, max
+     - Delay, min
    * - ``smp_target``, ``smp_reference``, ``smp_strobe``
-     - 2.9 ns input delay
-     - ``clk``, from the mean clock arrival at the input registers
-   * - ``res_*``
-     - 3.65 ns input and output delay
      - ``clk``
-   * - ``reg_*``
-     - 10 ns input and output delay
+     - 2.90 ns input
+     - 0 ns
+   * - ``res_ready``
+     - ``clk``
+     - 3.65 ns input
+     - 0 ns
+   * - ``res_valid``, ``res_delay``, ``res_amplitude``, ``res_in_range``
+     - ``clk``
+     - 3.65 ns output
+     - 0 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``cfg_clk``
+     - 10.0 ns input
+     - 0 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - 10.0 ns output
+     - 0 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 1.825 ns input and output
+     - 0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 5.0 ns input and output
+     - 0 ns
 
-Pins
-----
+Every port delay in the mode SDCs counts from the clock's arrival at a named
+register clock pin, given with ``-reference_pin``, and not from the clock
+port. For each clock the flow takes the register whose clock arrival lies
+nearest the mean arrival over all the registers of that clock at every
+corner. The SDC names its clock pin, with the mean arrivals in a comment
+beside it. An input delay of 2.90 ns on the sample bus therefore lets the
+data change up to 2.90 ns after the edge reaches the macro's registers, which
+is the edge at the ``clk`` pin plus the macro's insertion delay. The budgets
+hold at the SoC when the converter's and the DMA's registers see each edge
+when the macro's registers do, that is, when the SoC's clock tree is balanced
+to the macro's insertion delay.
 
-The sample bus, strobe, ``clk`` and ``rst_n`` are on the west edge, the
-result stream, register port, ``cfg_clk`` and ``cfg_rst_n`` on the east edge,
-and the scan ports on the south edge.
+At the SoC the macro is timed with its Liberty views, whose arcs count from
+the edge at the macro's clock pin and include its clock tree. The tables
+below give, for each corner, the setup and hold of each input group and the
+clock to output of each output group, worst over the bits. Clock to output
+is read at the load of the functional constraints. The arcs are written
+without the macro's on-chip variation derates, so the SoC applies its own.
+``scan_mode`` and ``scan_enable`` are held low by the functional constraints
+and have no arc.
 
-Test
-----
+.. include:: integration_tables.rst
+   :start-after: .. begin port timing
+   :end-before: .. end port timing
 
-In the SoC's scan mode ``scan_mode`` is high and both clocks come from the
-tester at 25 MHz. Chain 7 is clocked by ``cfg_clk`` and chains 0 to 6 by
-``clk``. The SRAMs are excluded from scan and their BIST ports are tied off
-inside the macro, so memory test at the SoC level needs a functional pattern
-through the sample bus and result stream.
+Power
+-----
+
+The supply pins VDD and VSS are the macro's TopMetal1 straps. They run north
+to south over the height of the core, 3.6 um wide, at a pitch of 64 um for
+each net, so that VDD and VSS alternate every 32 um, starting 16 um inside
+the core's west edge. Metal1 rails take the supply from them to the rows, and
+over the SRAMs Metal5 straps carry it down to each macro's supply stripes on
+Metal4. The TopMetal1 straps are joined to each other only through these
+lower layers, so each strap needs a landing of its own.
+
+The SoC's grid lands on the straps from TopMetal2 through TopVia2. Its
+TopMetal2 straps run east to west across the macro, in the layer's direction,
+and must land on every TopMetal1 strap of their net.
+
+The static IR figure of the macro assumes one ideal feed point at mid-height
+of each TopMetal1 strap, on the net of that strap. It holds for an SoC grid
+that lands on every strap at least once near its mid-height, and more
+landings along a strap lower the drop. The drop of the SoC's grid up to the
+landings adds to the macro's own, so the SoC's IR budget for the macro's
+supply must hold the sum of the two. The table gives every supply shape of
+the LEF, with the feed point that the IR figure assumed on it.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin supply straps
+   :end-before: .. end supply straps
+
+Layers, fill and density
+------------------------
+
+The LEF obstructs Metal1 to TopMetal1 over the whole macro, and the SoC
+routes nothing on those layers across it. TopMetal2 belongs to the SoC. The
+macro draws nothing on it, and SoC supply straps and signal wires may cross
+the macro on that layer. Since the macro has no TopMetal2, TopMetal2 spacing
+rules such as TM2.bR involve only the SoC's own lines.
+
+The macro's rows hold fill cells, but the macro carries no metal fill, and
+its density rules were not checked. The SoC's metal fill must cover the
+macro's area on every layer, and the chip's density check, run after fill,
+covers the macro with the rest of the die. Because the LEF obstructs the
+whole macro, the fill must be placed on the merged layout, with the macro's
+GDS in it.
+
+Scan test
+---------
+
+Every flop of the macro is a multiplexed scan flop. The flops form eight
+chains, seven on ``clk`` (chains 0 to 6) and one on ``cfg_clk`` (chain 7),
+and no chain mixes the two clocks. The SRAMs are not in scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Port
+     - Functional mode
+     - Shift
+   * - ``scan_mode``
+     - 0
+     - 1
+   * - ``scan_enable``
+     - 0
+     - 1
+   * - ``rst_n``, ``cfg_rst_n``
+     - As the SoC drives them
+     - 1
+   * - ``clk``, ``cfg_clk``
+     - 137 MHz, 50 MHz
+     - 25 MHz each, from the tester
+
+``scan_mode`` high opens every clock gate through its test enable, connects
+each of the three reset synchronizers' pins straight to the flops, and holds
+the SRAM enables low, as described in the interface specification, section
+Test mode. With ``scan_enable`` also high and both resets held high, each
+rising edge of ``clk`` shifts chains 0 to 6 by one flop and each rising edge
+of ``cfg_clk`` shifts chain 7. Both clocks have a 40 ns period, rise at 0 ns
+and fall at 20 ns, and may pulse together. The tester drives ``scan_in`` and
+samples ``scan_out`` with 10 ns of input and output delay, a quarter of the
+period, counted from the reference pins of the shift SDC.
+
+Where a chain passes from one branch of its clock tree to another, a lockup
+latch (sg13g2_dllrq_1) between the two branches absorbs their skew. A lockup
+latch adds no shift cycle. The scan description lists each chain's flops from
+scan-in to scan-out, and places each lockup latch by the number of flops
+ahead of it in the chain. The first bit shifted out of a chain is the content
+of its last flop.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin scan chains
+
+The SRAMs' BIST inputs are tied off inside the macro, so memory test at the
+SoC level needs a functional pattern through the sample bus and the result
+stream.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Reason
+     - What the SoC must do
+   * - No ATPG pattern set
+     - Only shifting was simulated, through every chain. No capture cycle
+       was tested and no fault coverage is known.
+     - Generate patterns from the netlist view and the scan description,
+       and simulate them with capture.
+   * - Glitch power left out
+     - The power figure takes its activity from a simulation without cell
+       delays, which has no glitches.
+     - Allow a margin over the power figure.
+   * - IR drop on assumed feed points
+     - Sign-off fed each TopMetal1 strap at one ideal point at mid-height,
+       not through the SoC's grid.
+     - Land on every strap and add the SoC grid's drop to the macro's.
+   * - Late clock to output only
+     - write_timing_model writes only the late clock to output, so the
+       minimum clock to output of each output group comes from late arcs
+       and is higher than the layout's. SoC hold checks on the output ports
+       are therefore optimistic.
+     - Check hold on the output ports with the netlist and SPEF views at
+       the fast corner, or with a margin.
+   * - Density not checked
+     - The macro carries no metal fill, and sign-off did not run the
+       density rules.
+     - Fill over the macro and check density after fill.

@@ -10,9 +10,23 @@ sram_models := $(kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: views signoff signoff-run check-scan check-xprop check-tm2 check-tm2-fault check-antenna check-antenna-fault check-loop check-clock-slew \
-	check-sdc check-sdc-fault check-liberty check-liberty-fault check-scan-description check-scan-description-fault
+	check-sdc check-sdc-fault check-liberty check-liberty-fault check-scan-description check-scan-description-fault \
+	check-reset-proof check-reset-proof-fault views-commit
 
-views: $(view_files)
+views: $(view_files) $(BUILD)/views/tof_ranging.sha256
+
+# The text views are committed in views/, and sign-off's rebuilt check holds
+# them to each build. The GDS, netlist and SPEF stay out of the repository,
+# and the checksums of every view stand for them.
+committed_views := tof_ranging.lef tof_ranging_scan.json tof_ranging.sha256 \
+	$(foreach mode,$(view_modes),tof_ranging_$(mode).sdc) $(foreach corner,$(view_corners),tof_ranging_$(corner).lib)
+
+$(BUILD)/views/tof_ranging.sha256: $(view_files)
+	cd $(BUILD)/views && sha256sum $(notdir $(view_files)) > $(@F)
+
+views-commit: $(BUILD)/views/tof_ranging.sha256
+	@mkdir -p views
+	cp $(addprefix $(BUILD)/views/,$(committed_views)) views/
 
 # Each view session is redone when the final database, its scripts or the
 # functional constraints change.
