@@ -27,7 +27,8 @@ final: $(BUILD)/8_final.odb
 # Each checkpoint has a hash of its inputs beside it, which is rewritten only
 # when an input's content changes. A fresh checkout, whose files are all new,
 # then redoes nothing. The inputs are the files named, the environment
-# variables that the scripts read, and the tool's version.
+# variables that the scripts read, and the tool's version. Files in the build
+# folder are named relative to it, so a copied build folder redoes nothing.
 env_of = $(filter-out BUILD,$(sort $(patsubst env(%),%,$(shell grep -soh 'env([A-Za-z0-9_]*)' $(1)))))
 sourced_by = $(addprefix flow/,$(sort $(notdir $(shell grep -soh '\$$flow/[A-Za-z0-9_]*\.tcl' $(1)))))
 scripts_of = flow/$(1).tcl $(call sourced_by,flow/$(1).tcl)
@@ -35,7 +36,7 @@ sdc_of = $(if $(shell grep -sl sdc flow/$(1).tcl),$(sort $(wildcard constraints/
 
 define hash
 @mkdir -p $(@D)
-@(set -e; $(3); sha256sum $(1); $(foreach name,$(call env_of,$(2)),echo '$(name)=$($(name))';)) > $@.new
+@(set -e; $(3); sha256sum $(1) | sed 's|  $(BUILD)/|  BUILD/|'; $(foreach name,$(call env_of,$(2)),echo '$(name)=$($(name))';)) > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 

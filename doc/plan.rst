@@ -329,6 +329,28 @@ acknowledged request is never performed twice.
 Each reset synchronizer asserts asynchronously and releases after two flops.
 In test mode it passes its pin directly.
 
+Clock tree
+----------
+
+``clk`` enters on the west edge and reaches 5,871 registers and 49 clock
+gates across a die 2 mm wide. The tree builder gives the free-running
+registers one tree and each gate's registers a tree of their own, and
+balances the gated trees against the free-running one. Its own delay model
+left gated trees up to 0.4 ns late, and the free-running tree was held back
+by a chain of delay buffers to meet them. The tree is therefore balanced
+again once it is built. Each gate, and the root of the free-running tree,
+is hung higher up the tree when its registers arrive late and gets a buffer
+in front when they arrive early, against the latest arrival that every
+branch can reach. The estimate for this uses Metal4's wire values for clock
+nets, which match the routed arrivals of the gated and free-running trees.
+
+Each SRAM is clocked about 0.6 ns (slow corner) ahead of its registers,
+from a branch of the free-running tree through a buffer of its own. Its
+inputs need 0.37 ns of hold at the fast corner and have over 4 ns of setup
+slack to give, and its read path, the tightest one, gains the lead. The
+targets are a register skew of at most 5% of the period (0.365 ns) at the
+slow corner and an insertion below 2 ns.
+
 Floorplan
 ---------
 
@@ -410,7 +432,8 @@ Timing plan
      - Read register beside each macro, no logic
    * - SRAM inputs
      - Setup up to 1.0 ns, hold 0.3 to 1.05 ns
-     - Driven from flops, hold repaired with delay cells (about 800)
+     - Driven from flops, with the SRAM clock ahead, hold repaired with
+       delay cells (about 400)
    * - Accumulate loop
      - About 4 ns with scan and derate
      - One cycle, no exception

@@ -310,34 +310,6 @@ proc dangling_branch {net} {
     }
     return $buffers
 }
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [clock_pin_arrival $pin]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-# nets above a branch's input with room for one more load, and the arrival
-# at their drivers
-proc branch_sources {clock_in} {
-    set sources {}
-    set net [$clock_in getNet]
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set net [[[$driver getInst] getFirstInput] getNet]
-        set source [$net getFirstOutput]
-        if {$source eq "NULL"} {
-            break
-        }
-        if {[llength [$net getITerms]] <= 8} {
-            lappend sources [list $net [clock_pin_arrival $source]]
-        }
-    }
-    return $sources
-}
 
 set branches {}
 foreach inst [$block getInsts] {
@@ -377,9 +349,11 @@ for {set round 0} {$round < 4} {incr round} {
         lassign $entry name clock_in mean arrival sources
         set late [expr {$mean - $target}]
         if {$late > 0.07} {
+            # sources again, so that branches moved in this round count
+            # against the fanout limit
             set wanted [expr {$arrival - $late}]
             set best ""
-            foreach source $sources {
+            foreach source [branch_sources $clock_in] {
                 lassign $source net above
                 if {$best eq "" || abs($above - $wanted) < abs($best_arrival - $wanted)} {
                     set best $net
