@@ -75,7 +75,7 @@ integration-tables``, so they describe the same layout.
 Figures of the delivered layout
 -------------------------------
 
-The figures come from sign-off's report on the delivered layout.
+The figures come from sign-off's report on the delivered layout (run r10).
 
 .. list-table::
    :header-rows: 1
@@ -84,24 +84,25 @@ The figures come from sign-off's report on the delivered layout.
    * - Figure
      - Value
    * - Die outline
-     -
+     - 2,011.68 x 1,341.90 um (2.699 mm2)
    * - Setup slack inside the macro, functional mode, slow corner
-     -
+     - +0.239 ns
    * - Hold slack inside the macro, functional mode, fast corner
-     -
+     - +0.040 ns
    * - Setup and hold slack, shift mode, worst corner
-     -
+     - +4.868 ns (slow), +0.040 ns (fast)
    * - Mean clock arrival at the registers of ``clk``, slow, typical and
        fast
-     -
+     - 1.706 ns, 1.086 ns, 0.734 ns
    * - Mean clock arrival at the registers of ``cfg_clk``, slow, typical
        and fast
-     -
+     - 0.482 ns, 0.315 ns, 0.217 ns
    * - Power on the workload at the typical corner, of which SRAMs and
        clock trees
-     -
+     - 100.9 mW, of which 42.2 mW in the SRAMs and 23.9 mW in the clock
+       trees
    * - Static IR drop inside the macro, worst rail
-     -
+     - 0.32% (3.9 mV), on the feed points below
 
 Pin map
 -------

@@ -102,6 +102,33 @@ standard-cell area from the placement report, macros excluded.
      - 0
      - 56,695
      - 892,779
+   * - r08
+     - final, three lanes, flow figures
+     - +0.113
+     - 0
+     - +0.013
+     - 0
+     - 0 (router)
+     -
+     -
+   * - r09
+     - sign-off, SIGNOFF FAIL (clock fanout)
+     - +0.067
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 50,265
+     - 805,955
+   * - r10
+     - sign-off, SIGNOFF PASS
+     - +0.239
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 50,273
+     - 806,283
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),
@@ -118,4 +145,11 @@ the flow's own extraction. Cell counts leave out fill and include the tree
 and repair buffers. accumulate_loop.rpt holds the 20 worst accumulate loop
 paths of the r06 layout, written by flow/final_report.tcl. signoff.csv is
 written by ``signoff run --record`` (``make signoff RECORD=1``).
-r06_final.png is the final layout, written by flow/8_final.tcl.
+r06_final.png is the final four-lane layout, written by flow/8_final.tcl.
+r08_three_lanes.rst covers r08 to r10 at three lanes: the outline, the
+clock tree, the correlation before detailed routing, the Liberty and the
+surviving mutants. rc_correlation.rst gives the fit of flow/rc.tcl.
+r10_placement.png and r10_congestion.png are r10's placement and its
+congestion estimate (flow/4_place.tcl), r10_final.png its final layout.
+From r08 on, runs are at 8 threads and the four-lane runs r01 to r07 stay as
+history.

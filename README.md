@@ -9,43 +9,51 @@ three lanes, refines the peak to 1/256 sample, corrects for amplitude walk and
 a calibrated offset, and delivers a range-checked delay on a valid/ready
 stream. The specification is in doc/plan.rst and doc/interface.rst.
 
-![final layout, runs r06 and r07](runs/r06_final.png)
+| Placement, run r10 | Final layout, run r10 |
+|---|---|
+| ![placement of run r10, macros outlined](runs/r10_placement.png) | ![final layout of run r10](runs/r10_final.png) |
 
 ## Targets and results
 
+The figures are those of the three-lane layout, built by the flow at commit
+fc0c04d and signed off with SIGNOFF PASS (run r10).
+Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Processing cycles, 16-shot measurement | at most 360 | 351 | r06, signoff `bench` |
-| Capture cycles, 16 shots | at most 4,096 | 4,096 | r06, signoff `bench` |
-| Results bit-exact against the model | all runs | 8 of 8 pass | r06, signoff `bench` |
-| Line and branch coverage | 90% | 100%, 100% | r06, signoff `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | r06, signoff `mutants` |
-| Setup slack, slow corner, placed | at least -0.365 ns | +0.232 ns | r04 (r06 placed the same) |
-| Setup slack, slow corner, sign-off timing | at least 0 | +0.201 ns | r06 |
-| Hold slack, fast corner, sign-off timing | at least 0 | +0.047 ns | r06 |
-| Accumulate loop, no exception | met | +2.060 ns | r06 |
-| Static IR drop per rail | at most 3% | 0.35% | r06 |
-| Power on the workload | | 102.2 mW | r06 |
-| Synthesized cells | at most 64,000 | 48,140 | r06 |
-| Placed standard cells | about 32,000 | 56,695 | r06 |
-| Utilization at the outline | 56% | 55.9% at the floorplan, 60.5% final | r06 |
-| DRC, LVS and routing | clean | 0 markers, LVS passes | r06 |
-| Stricter antenna deck on the GDS | no marker | 0 markers | r06, r07, `make check-antenna` |
+| Processing cycles, 16-shot measurement | at most 424 | 417 | r10, signoff `bench` |
+| Capture cycles, 16 shots | at most 4,096 | 4,096 | r10, signoff `bench` |
+| Results bit-exact against the model | all runs | 8 of 8 pass, and the test-mode bench | r10, signoff `bench` |
+| Line and branch coverage | 90% | 100%, 100% | r10, signoff `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | r10, signoff `mutants` |
+| Setup slack, slow corner, sign-off timing | at least 0 | +0.239 ns | r10 |
+| Hold slack, fast corner, sign-off timing | at least 0 | +0.040 ns | r10 |
+| clk skew at the slow corner | aim 0.365 ns (5% of the period) | 0.559 ns, **not met**, in signoff/pending | r10, signoff `clocks` |
+| clk mean insertion at the slow corner | aim below 2 ns | 1.706 ns (registers 1.612 to 2.123 ns) | r10 |
+| Hold delay cells at the clock tree stage | fewer than r06's 889 | 408 | r10 |
+| Static IR drop per rail | at most 3% | 0.32% (3.9 mV) | r10 |
+| Power on the workload, typical | | 100.9 mW, of which SRAMs 42.2 mW and clock 23.9 mW | r10 |
+| Synthesized cells | at most 64,000 | 42,762 | r10 |
+| Placed standard cells | about 50,000 (three lanes) | 50,273 | r10 |
+| Die area | at most 2,820,901 um2 | 2,699,473 um2 | r10 |
+| Utilization at the outline | 56% | 56.0% at the floorplan, 60.0% final | r10 |
+| DRC, LVS and routing | clean | 0 markers, LVS passes | r10 |
 
-RTL freeze: the RTL is frozen at commit f6e51bf, and a later RTL change
-needs a reason from a report, a review or a failing test. The figures come
-from that RTL and the runs in
-runs/, where each is recorded. Run r06 rebuilt the layout from a clean
-checkout with `make signoff` and gave **SIGNOFF PASS**; its figures are in
-runs/signoff.csv. Run r07, at the current flow and sign-off configuration,
-rebuilt the same layout byte for byte from a clean checkout and gave
-**SIGNOFF PASS** with 31 checks passed (frozen, rebuilt and levels not
-applicable), the four planted faults caught and the record matched; the
-project's own checks passed 9 of 9. signoff/pending is empty. What the run leaves out (density without metal
-fill, the scan outputs outside the equivalence check, glitch power, assumed
-supply feed points) is listed in runs/r06_release.rst. The design is much
-larger than the estimate of about 32,000 placed cells (see the
-specification, section Size).
+RTL freeze: the RTL is frozen at commit f5c9926 with three lanes, the count
+that comes nearest the planned size (report r01 and the review of runs r03
+to r07), and with it the outline: a die of 2,011.68 x 1,341.90 um
+(2,699,472 um2) and a core of 1,991.52 x 1,319.22 um (2,627,253 um2). A
+later RTL change needs a reason from a report, a review or a failing test.
+The planned size is about 50,000 placed cells at three lanes; the first
+estimate of 32,000 did not count scan, ties, the clock trees and repair
+(see the specification, section Size).
+
+The flow, sign-off and the hand-off views time the standard cells with the
+kit's own Liberty (revision 0.1.4, in `$PDK_ROOT/ihp-sg13g2/libs.ref`) at
+every corner; signoff/tof_ranging.toml names it in place of the flow
+platform's older copy, which sign-off read before. The clock skew aim is
+not met and stands in signoff/pending with its figure. The four-lane layout
+of runs r01 to r07 (commit db7a646) stays in the run table as history.
 
 ## Building
 
@@ -58,13 +66,16 @@ SIGNOFF PASS counts.
 |---|---|
 | `make ci` | the test command: function checks with coverage and mutants, the flow through placement, the early sign-off and the floorplan check; its last line counts the steps that passed and failed |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `$(BUILD)` (default build/) |
-| `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC in `$(BUILD)/views` |
+| `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, the stand-alone SDC of each mode, the scan description and the checksums of them all in `$(BUILD)/views` |
+| `make views-commit` | copies the text views and the checksums into views/, where sign-off's rebuilt check holds them to each build (the GDS, netlist and SPEF are not committed) |
+| `make integration-tables`, `risk-figures` | the pin, timing, strap and scan tables of the integration notes (doc/integration_tables.rst), and runs/risk_figures.rpt |
 | `make signoff` | rebuilds to GDS and views, runs `signoff run` and the project's own checks; `RECORD=1` records the run in runs/signoff.csv, `SIGNOFF_JOBS` sets sign-off's cores |
 | `make check-function`, `check-early` | `signoff run --only lock,design,bench,coverage,mutants`, and `--early` on the placed database |
 | `make check-floorplan`, `check-floorplan-faults` | the floorplan and scan check, and its planted faults |
 | `make check-scan`, `check-xprop`, `check-tm2`, `check-antenna`, `check-loop` | scan flush through every chain, four-state reset simulation, TopMetal2 spacing, the stricter antenna deck on the GDS, accumulate loop report (the TopMetal2 and antenna checks each have a `-fault` target that must catch a planted fault) |
+| `make check-sdc`, `check-liberty`, `check-scan-description`, `check-reset-proof` | the hand-off SDC in plain OpenSTA against the flow's slack, the Liberty views against timing on the layout at each corner, the scan description against the traced chains, and the equivalence proof of the two reset mutants; each has a `-fault` target that must fail |
 
-`THREADS` (default 4) sets the thread count of every tool, and a stage is
+`THREADS` (default 8) sets the thread count of every tool, and a stage is
 redone when the content of its inputs changes, the thread count included.
 Runs repeat exactly only at a fixed count.
 
@@ -80,3 +91,4 @@ Runs repeat exactly only at a fixed count.
 | signoff/ | the sign-off configuration, the specification's limits, pending items |
 | doc/ | plan, interface, integration notes, design review, verification |
 | runs/ | the run table and records |
+| views/ | the committed hand-off views (LEF, Liberty, mode SDCs, scan description) and the checksums of every view |
