@@ -25,7 +25,7 @@ Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C.
 | Capture cycles, 16 shots | at most 4,096 | 4,096 | r10, signoff `bench` |
 | Results bit-exact against the model | all runs | 8 of 8 pass, and the test-mode bench | r10, signoff `bench` |
 | Line and branch coverage | 90% | 100%, 100% | r10, signoff `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | r10, signoff `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (27 and 19 by the main bench alone) | r10, signoff `mutants` |
 | Setup slack, slow corner, sign-off timing | at least 0 | +0.239 ns | r10 |
 | Hold slack, fast corner, sign-off timing | at least 0 | +0.040 ns | r10 |
 | clk skew at the slow corner | aim 0.365 ns (5% of the period) | 0.559 ns, **not met**, in signoff/pending | r10, signoff `clocks` |
@@ -45,8 +45,8 @@ to r07), and with it the outline: a die of 2,011.68 x 1,341.90 um
 (2,699,472 um2) and a core of 1,991.52 x 1,319.22 um (2,627,253 um2). A
 later RTL change needs a reason from a report, a review or a failing test.
 The planned size is about 50,000 placed cells at three lanes; the first
-estimate of 32,000 did not count scan, ties, the clock trees and repair
-(see the specification, section Size).
+estimate of 32,000 lies below even the synthesized logic (see the
+specification, section Size).
 
 The flow, sign-off and the hand-off views time the standard cells with the
 kit's own Liberty (revision 0.1.4, in `$PDK_ROOT/ihp-sg13g2/libs.ref`) at
