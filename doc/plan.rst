@@ -360,15 +360,17 @@ and fixed at RTL freeze. The floorplan stage sizes it from the netlist when
 no outline is set, and lays the core out inside a die with a margin of about
 10 um on each side, rounded to the rows and the placement grid. At three
 lanes, 0.700 mm2 of cells with scan flops and 879 shared ties and 0.770 mm2
-of macros (8 x 702.83 x 136.97 um) need a core of 1.470 / 0.56 = 2.625 mm2, 2.627 mm2 once rounded.
+of macros (8 x 702.83 x 136.97 um) need a core of 1.470 / 0.56 = 2.625 mm2,
+2.627 mm2 once rounded.
 
 The RTL was first frozen at commit f6e51bf with four lanes, in a die of
-2,055.84 x 1,372.14 um (2.821 mm2). The change to three lanes follows
-report r01 and the review of runs r03 to r07, and freezes the RTL again with
-a die of 2,011.68 x 1,341.90 um (2,699,472 um2) and a core of 1,991.52 x
-1,319.22 um (2,627,253 um2), set in the flow's settings. The outline never
-grows: the four-lane die is the specification's ceiling on its area. Later
-RTL changes need a reason from a report, a review or a failing test.
+2,055.84 x 1,372.14 um (2.821 mm2). The change to three lanes follows report
+r01 and the review of runs r03 to r07, and freezes the RTL again at commit
+f5c9926 with a die of 2,011.68 x 1,341.90 um (2,699,472 um2) and a core of
+1,991.52 x 1,319.22 um (2,627,253 um2), set in the flow's settings. The
+outline never grows: the four-lane die is the specification's ceiling on its
+area. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 Each SRAM has its pins on Metal2 along one long edge, and every macro faces
 its pins to the logic. The macros stand in four rows of two, with a 60 um
@@ -461,7 +463,9 @@ planned size, first estimated at 32,000 placed cells, is about 50,000 at
 three lanes. The design is neither padded nor cut to approach the estimate.
 
 The RTL at three lanes gives 42,762 synthesized cells, of which 5,905 are
-flops and 49 clock gates, and 0.608 mm2 of cells before scan.
+flops and 49 clock gates, and 0.608 mm2 of cells before scan. The final
+layout holds 50,273 placed cells with the clock trees and repair buffers,
+fill left out, at 60.0% utilization of the frozen core (run r10).
 
 Test
 ----
