@@ -129,6 +129,15 @@ standard-cell area from the placement report, macros excluded.
      - 0
      - 50,273
      - 806,283
+   * - r11
+     - release 1.0 from a clean checkout, SIGNOFF PASS, own checks 17 of 17
+     - +0.239
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 50,273
+     - 806,283
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),
@@ -142,8 +151,7 @@ the same layout byte for byte, SIGNOFF PASS with faults and record). From
 r03 on, slack is after the clock tree with
 extracted parasitics, r03's and r05's to r07's from sign-off and r04's from
 the flow's own extraction. Cell counts leave out fill and include the tree
-and repair buffers. accumulate_loop.rpt holds the 20 worst accumulate loop
-paths of the r06 layout, written by flow/final_report.tcl. signoff.csv is
+and repair buffers. accumulate_loop.rpt is written by flow/final_report.tcl. signoff.csv is
 written by ``signoff run --record`` (``make signoff RECORD=1``).
 r06_final.png is the final four-lane layout, written by flow/8_final.tcl.
 r08_three_lanes.rst covers r08 to r10 at three lanes: the outline, the
@@ -151,5 +159,9 @@ clock tree, the correlation before detailed routing, the Liberty and the
 surviving mutants. rc_correlation.rst gives the fit of flow/rc.tcl.
 r10_placement.png and r10_congestion.png are r10's placement and its
 congestion estimate (flow/4_place.tcl), r10_final.png its final layout.
+r11_release.rst is the release run, release_1.0.rst the release note with
+its exit criteria, and risks.rst the known risks on the release layout
+(figures in risk_figures.rpt, written by flow/risk_figures.tcl).
+accumulate_loop.rpt now holds the 20 worst loop paths of r11's layout.
 From r08 on, runs are at 8 threads and the four-lane runs r01 to r07 stay as
 history.

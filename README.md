@@ -39,6 +39,14 @@ Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C.
 | Utilization at the outline | 56% | 56.0% at the floorplan, 60.0% final | r10 |
 | DRC, LVS and routing | clean | 0 markers, LVS passes | r10 |
 
+**Release 1.0** is the layout of run r10, rebuilt byte for byte from a clean
+checkout by the release run r11 (commit fc0c04d): `make signoff RECORD=1`
+gave **SIGNOFF PASS** (31 passed) and the project's own checks passed 17 of
+17, and `signoff run --release` gave **SIGNOFF PASS** with nothing open
+(runs/r11_release.rst). The release note, with the exit criteria and what
+stays open, is runs/release_1.0.rst; the known risks of the requirements on
+this layout are in runs/risks.rst.
+
 RTL freeze: the RTL is frozen at commit f5c9926 with three lanes, the count
 that comes nearest the planned size (report r01 and the review of runs r03
 to r07), and with it the outline: a die of 2,011.68 x 1,341.90 um
