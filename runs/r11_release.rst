@@ -27,8 +27,9 @@ The figures equal r10's: setup +0.239 ns at slow, hold +0.040 ns at fast,
 The runs/signoff.csv that it wrote equals the committed one, which r10
 wrote.
 
-``signoff run --release`` on the same build, from commit 1112d4a (which
-adds records and documents only), gave::
+``signoff run --release`` on the same build gave the same verdict from
+commit 1112d4a and again from the release commit 544e735, which add records
+and documents only::
 
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      8 of 8 items passed, 0 s

@@ -42,8 +42,8 @@ Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C.
 **Release 1.0** is the layout of run r10, rebuilt byte for byte from a clean
 checkout by the release run r11 (commit fc0c04d): `make signoff RECORD=1`
 gave **SIGNOFF PASS** (31 passed) and the project's own checks passed 17 of
-17, and `signoff run --release` gave **SIGNOFF PASS** with nothing open
-(runs/r11_release.rst). The release note, with the exit criteria and what
+17, and `signoff run --release` on the release commit 544e735 gave
+**SIGNOFF PASS** with nothing open (runs/r11_release.rst). The release note, with the exit criteria and what
 stays open, is runs/release_1.0.rst; the known risks of the requirements on
 this layout are in runs/risks.rst.
 
