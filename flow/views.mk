@@ -124,8 +124,9 @@ define strict_antenna
 		-e "s|^ *script_dir = .*|script_dir = '$(drc_decks)'|" $(drc_decks)/antenna.drc > $(checks)/antenna/strict.drc
 	@test $$(grep -c 'area(d) > 0.16 ? 0 : area' $(checks)/antenna/strict.drc) -eq 1 || { echo "antenna: the kit's deck no longer matches the edit"; exit 2; }
 	rm -f $(checks)/antenna/$(2).lyrdb
-	klayout -b -r $(checks)/antenna/strict.drc -rd input=$(1) -rd topcell=$(3) -rd threads=$(THREADS) \
-		-rd report=$(checks)/antenna/$(2).lyrdb > $(checks)/antenna/$(2).log 2>&1 || { tail -5 $(checks)/antenna/$(2).log; exit 2; }
+	klayout -b -r $(checks)/antenna/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(3) -rd threads=$(THREADS) \
+		-rd report=$(abspath $(checks)/antenna/$(2).lyrdb) > $(checks)/antenna/$(2).log 2>&1 || { tail -5 $(checks)/antenna/$(2).log; exit 2; }
+	@test -s $(checks)/antenna/$(2).lyrdb || { echo "antenna: no report at $(checks)/antenna/$(2).lyrdb"; exit 2; }
 endef
 
 check-antenna: $(BUILD)/final.gds
