@@ -29,7 +29,7 @@ if {$lanes == 0 || [llength $accumulators] != 40 * $lanes} {
     error "final report: found [llength $accumulators] accumulator bits, not 40 for each lane"
 }
 
-set report $root/runs/accumulate_loop.rpt
+set report [expr {[info exists ::env(LOOP_REPORT)] ? $::env(LOOP_REPORT) : "$root/runs/accumulate_loop.rpt"}]
 set out [open $report w]
 puts $out "Accumulate loop of the correlator lanes at the slow corner (1.08 V, 125 C)"
 puts $out "Written by flow/final_report.tcl from final.odb, constraints/func.sdc and extracted parasitics."

@@ -72,7 +72,7 @@ foreach call $constraints {
 }
 
 # the flow's chains
-set report $build/reports/4_place/scan_chains.rpt
+set report [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "$build/reports/4_place/scan_chains.rpt"}]
 set in [open $report]
 gets $in
 set planned {}

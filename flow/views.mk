@@ -3,6 +3,15 @@ view_modes := func shift
 view_files := $(addprefix $(BUILD)/views/tof_ranging,.gds .lef .v _scan.json \
 	$(foreach mode,$(view_modes),_$(mode).sdc) $(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef))
 checks := $(BUILD)/signoff
+# Release 1.1 runs these rules on its own folder inside the release build,
+# with its own configuration, chain report, RTL copy and committed views.
+SIGNOFF_CONFIG ?= signoff/tof_ranging.toml
+SIGNOFF_BUILD ?= $(BUILD)
+SCAN_CHAINS ?= $(BUILD)/reports/4_place/scan_chains.rpt
+RTL_DIR ?= rtl
+VIEWS_DIR ?= views
+LOOP_REPORT ?= runs/accumulate_loop.rpt
+export SCAN_CHAINS LOOP_REPORT
 # sign-off's own run may use more cores than the flow's pinned THREADS
 SIGNOFF_JOBS ?= $(THREADS)
 kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -25,8 +34,8 @@ $(BUILD)/views/tof_ranging.sha256: $(view_files)
 	cd $(BUILD)/views && sha256sum $(notdir $(view_files)) > $(@F)
 
 views-commit: $(BUILD)/views/tof_ranging.sha256
-	@mkdir -p views
-	cp $(addprefix $(BUILD)/views/,$(committed_views)) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(BUILD)/views/,$(committed_views)) $(VIEWS_DIR)/
 
 # Each view session is redone when the final database, its scripts or the
 # functional constraints change.
@@ -64,14 +73,14 @@ signoff: views
 	@passed=0; failed=0; \
 	for step in $(signoff_steps); do \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
 signoff-run: views
-	signoff run signoff/tof_ranging.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(checks)/tof_ranging
+	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(checks)/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # scan shift through every chain of the final netlist
 # Cells are simulated from their Liberty functions, which leave out the clock
@@ -94,7 +103,7 @@ check-scan: $(BUILD)/views/tof_ranging.v
 check-xprop:
 	@mkdir -p $(checks)/xprop
 	iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o $(checks)/xprop/xprop.vvp \
-		tests/xprop/xprop_tb.v $(sort $(wildcard rtl/*.v)) tests/scan/sg13g2_slgcp_1.v $(sram_models)
+		tests/xprop/xprop_tb.v $(sort $(wildcard $(RTL_DIR)/*.v)) tests/scan/sg13g2_slgcp_1.v $(sram_models)
 	vvp -n $(checks)/xprop/xprop.vvp | tee $(checks)/xprop/xprop.log
 	grep -q "^XPROP PASS" $(checks)/xprop/xprop.log
 

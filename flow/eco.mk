@@ -1,0 +1,47 @@
+# Release 1.1 is a functional ECO on release 1.0's final database, which
+# the stages above rebuild from the frozen scripts. Its RTL, bench and
+# cases are a patched copy (flow/eco_source.mk), and its database, views
+# and sign-off live in their own folder inside the build.
+ECO_BUILD := $(BUILD)/eco
+
+.PHONY: eco eco-synth eco-views eco-views-commit signoff-eco signoff-eco-run
+
+eco: $(ECO_BUILD)/8_final.odb
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# synthesis of the patched RTL, the reference of the equivalence check
+$(ECO_BUILD)/1_synth.v.sha256: eco-source FORCE
+	$(call hash,flow/synth.tcl $(ECO_SRC)/rtl/*.v,flow/synth.tcl,yosys -V)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.v.sha256
+	@mkdir -p $(ECO_BUILD)/logs
+	cd $(ECO_SRC) && BUILD=$(abspath $(ECO_BUILD)) yosys -q -l $(abspath $(ECO_BUILD))/logs/1_synth.log -c $(CURDIR)/flow/synth.tcl
+
+# the ECO stage
+eco_inputs := $(BUILD)/final.odb $(foreach corner,slow typ fast,$(BUILD)/final_$(corner).spef) \
+	$(BUILD)/reports/4_place/scan_chains.rpt
+
+$(ECO_BUILD)/8_final.odb.sha256: $(BUILD)/8_final.odb FORCE
+	$(call hash,$(call scripts_of,eco_amplitude) constraints/func.sdc $(eco_inputs),$(call scripts_of,eco_amplitude),openroad -version)
+
+$(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/8_final.odb.sha256
+	@mkdir -p $(ECO_BUILD)/logs
+	openroad -exit -no_splash -no_init -threads $(THREADS) -log $(ECO_BUILD)/logs/eco_amplitude.log flow/eco_amplitude.tcl
+
+# views and sign-off of release 1.1, with the rules of release 1.0 run on
+# the ECO's folder
+eco_make = $(MAKE) --no-print-directory -f flow/handoff.mk BUILD=$(ECO_BUILD) EARLY_VIEWS=1 \
+	SCAN_CHAINS=$(ECO_BUILD)/scan_chains.rpt RTL_DIR=$(ECO_SRC)/rtl VIEWS_DIR=views/1.1 \
+	LOOP_REPORT=runs/accumulate_loop_1.1.rpt SIGNOFF_CONFIG=signoff/tof_ranging_eco.toml SIGNOFF_BUILD=$(BUILD)
+
+eco-views: $(ECO_BUILD)/8_final.odb
+	$(eco_make) views
+
+eco-views-commit: $(ECO_BUILD)/8_final.odb
+	$(eco_make) views-commit
+
+signoff-eco: $(ECO_BUILD)/8_final.odb $(ECO_BUILD)/1_synth.v
+	$(eco_make) signoff
+
+signoff-eco-run: $(ECO_BUILD)/8_final.odb $(ECO_BUILD)/1_synth.v
+	$(eco_make) signoff-run
