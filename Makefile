@@ -92,3 +92,4 @@ include flow/place.mk
 include flow/route.mk
 include flow/views.mk
 include flow/doc.mk
+include flow/eco_source.mk

@@ -79,6 +79,7 @@ SIGNOFF PASS counts.
 | `make integration-tables`, `risk-figures` | the pin, timing, strap and scan tables of the integration notes (doc/integration_tables.rst), and runs/risk_figures.rpt |
 | `make signoff` | rebuilds to GDS and views, runs `signoff run` and the project's own checks; `RECORD=1` records the run in runs/signoff.csv, `SIGNOFF_JOBS` sets sign-off's cores |
 | `make check-function`, `check-early` | `signoff run --only lock,design,bench,coverage,mutants`, and `--early` on the placed database |
+| `make eco-source`, `check-function-eco` | the release 1.1 sources (the frozen RTL, testbench, model and cases with the patches of eco/) in `$(BUILD)/eco/src` with their design file, and the same function checks on them with signoff/tof_ranging_eco.toml |
 | `make check-floorplan`, `check-floorplan-faults` | the floorplan and scan check, and its planted faults |
 | `make check-scan`, `check-xprop`, `check-tm2`, `check-antenna`, `check-loop` | scan flush through every chain, four-state reset simulation, TopMetal2 spacing, the stricter antenna deck on the GDS, accumulate loop report (the TopMetal2 and antenna checks each have a `-fault` target that must catch a planted fault) |
 | `make check-sdc`, `check-liberty`, `check-scan-description`, `check-reset-proof` | the hand-off SDC in plain OpenSTA against the flow's slack, the Liberty views against timing on the layout at each corner, the scan description against the traced chains, and the equivalence proof of the two reset mutants; each has a `-fault` target that must fail |
