@@ -5,9 +5,9 @@ tof_ranging takes the two sample streams of the converter, averages the
 echoes of a number of laser shots, and delivers one delay and one amplitude
 per measurement on a valid/ready stream. It is configured through a
 four-phase register port on its own clock. This document defines what is
-seen at the ports and registers. The arithmetic is defined in the plan
-(sections Data formats and Processing), and every result must match the
-reference model bit for bit.
+seen at the ports and registers in release 1.1, the current release. The
+arithmetic is defined in the plan (sections Data formats and Processing), and
+every result must match the reference model bit for bit.
 
 Cycles in this document are cycles of ``clk`` at the pins: "cycle n" is the
 clock period in which an input is sampled by the rising edge that ends it.
@@ -73,7 +73,8 @@ Ports
      - out
      - 1
      - clk
-     - The delay passed the range check and the correlation peak is interior
+     - The delay passed the range check, the correlation peak is interior and
+       the amplitude is at least AMPLITUDE_MIN
    * - ``cfg_clk``
      - in
      - 1
@@ -236,8 +237,8 @@ STATUS.BUSY is set from the cycle in which a first strobe is accepted until
 the measurement's result has entered the output register. When measurements
 overlap (one in processing, the next in capture), BUSY stays set until both
 are done. While BUSY is set, a write to SHOTS, GATE, OFFSET, RANGE_MIN,
-RANGE_MAX or WALK0 to WALK31 is acknowledged, has no effect, and sets
-STATUS.REFUSED. A write that is performed in the same cycle as a first
+RANGE_MAX, AMPLITUDE_MIN or WALK0 to WALK31 is acknowledged, has no effect,
+and sets STATUS.REFUSED. A write that is performed in the same cycle as a first
 strobe's acceptance is refused, so every shot and the whole processing of a
 measurement use one configuration.
 
@@ -277,8 +278,8 @@ read 0.
    * - 0x00
      - ID
      - 31:0 ro
-     - 0x5446_0301
-     - 0x5446, lanes (3) in bits 15:8, revision 1 in bits 7:0
+     - 0x5446_0302
+     - 0x5446, lanes (3) in bits 15:8, revision 2 in bits 7:0
    * - 0x01
      - CONTROL
      - 0 ENABLE rw, 1 ABORT wo
@@ -324,6 +325,12 @@ read 0.
      - 0
      - Dropped strobes, saturating at 65,535. Any write clears it, and a drop
        in the same cycle counts after the clear
+   * - 0x09
+     - AMPLITUDE_MIN
+     - 15:0 rw
+     - 0x8000
+     - Lowest amplitude in range, in the format of ``res_amplitude``. Reads
+       return the value sign extended to 32 bits (0xFFFF_8000 after reset)
    * - 0x20 to 0x3F
      - WALK0 to WALK31
      - 15:0 rw
@@ -332,7 +339,10 @@ read 0.
        extended to 32 bits
 
 A write to SHOTS whose 32-bit data exceed 16 sets STATUS.REFUSED and leaves
-SHOTS unchanged. Writes to CONTROL, STATUS and DROPPED are never refused.
+SHOTS unchanged. Writes to GATE, AMPLITUDE_MIN and WALK0 to WALK31 store bits
+15:0 of the data and ignore the rest, so a write of 0x0000_8000 to
+AMPLITUDE_MIN reads back as 0xFFFF_8000. Writes to CONTROL, STATUS and
+DROPPED are never refused.
 
 The compute side performs an access in one internal cycle, and an access
 performed there in cycle n + 1 is counted as pin cycle n, the cycle of the
@@ -418,3 +428,20 @@ directly, and the SRAM enables are held low. With
 ``scan_enable`` also high, the eight chains shift on ``clk`` (chains 0 to 6)
 and ``cfg_clk`` (chain 7), both at 25 MHz from the tester. The SRAMs are not
 tested through scan and their BIST inputs are tied off.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds the amplitude floor AMPLITUDE_MIN to the range check.
+``res_delay`` and ``res_amplitude`` are unchanged, and so are the cycles of
+every event above. Seen from the ports and registers, release 1.1 differs
+from release 1.0 only as follows:
+
+* ID reads 0x5446_0302 in place of 0x5446_0301.
+* Address 0x09 reads AMPLITUDE_MIN, 0xFFFF_8000 after reset, where it read 0.
+* A write to 0x09 takes effect, where it was ignored.
+* A write to 0x09 while BUSY is set, or in the cycle in which a first strobe
+  is accepted, is refused and sets STATUS.REFUSED.
+* ``res_in_range`` is also low when ``res_amplitude`` is below AMPLITUDE_MIN.
+  No amplitude is below the reset value, so ``res_in_range`` is as in
+  release 1.0 until the register is written.

@@ -16,7 +16,9 @@ Reconstruction* (section 2, Digital TDC Design).
 The block is one flat hard macro on IHP SG13G2, timed at 137 MHz (7.30 ns)
 at the slow corner (1.08 V, 125 C). It holds eight two-port 256 x 32 SRAMs
 and about 32,000 placed standard cells. The ports, registers and the
-behaviour seen at them are in the interface document.
+behaviour seen at them are in the interface document. This plan describes
+release 1.1, which adds an amplitude floor to the range check of release
+1.0.
 
 Data formats
 ------------
@@ -77,8 +79,9 @@ and reference averages (zero at any index outside 0..1023):
    f = A[9:0], w = W[i] + floor(((W[i+1] - W[i]) f + 512) / 1024), taking
    W[32] as W[31]. w always lies between W[i] and W[i+1].
 #. Delay. D = 65536 (tp + L* - rp) + 256 q - 256 w - OFFSET, exact in 34
-   bits. res_in_range is set when RANGE_MIN <= D <= RANGE_MAX and L* is
-   interior. res_delay is the low 32 bits of D, and res_amplitude is A.
+   bits. res_in_range is set when RANGE_MIN <= D <= RANGE_MAX, L* is
+   interior and A >= AMPLITUDE_MIN, all compared as signed numbers.
+   res_delay is the low 32 bits of D, and res_amplitude is A.
 
 A D that does not fit 32 bits lies outside every range that the registers can
 state, so such a result is always flagged.
@@ -124,7 +127,7 @@ Each unit is one module in rtl/, instantiated by the top module
    * - tof_walk
      - Walk table lookup and interpolation
    * - tof_result
-     - Delay, range check, result hold and output register
+     - Delay, range and amplitude checks, result hold and output register
    * - tof_sequencer
      - Processing schedule, peak copies, unit start pulses
    * - tof_registers
@@ -134,6 +137,13 @@ Each unit is one module in rtl/, instantiated by the top module
    * - tof_sync, tof_reset_sync, tof_clock_gate
      - Two-flop synchronizer, reset synchronizer, clock gate
        (sg13g2_slgcp_1)
+
+The RTL of release 1.0 stays frozen, and release 1.1 is that RTL with one
+patch. tof_registers holds AMPLITUDE_MIN, locked with the rest of the
+configuration, and tof_result compares the amplitude with it in the cycle in
+which the delay, the amplitude and the range flag enter the hold register.
+The interface document lists what the change shows at the ports and
+registers (section Changes from release 1.0).
 
 Capture and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,6 +12,13 @@ the ``res_ready`` pattern and every expected result and read value. The
 testbench builds the same sample streams as the model from the shot list
 and compares ``res_valid``, the result fields and every read in each cycle.
 
+Release 1.1 is verified on a copy of the sources that ``make eco-source``
+builds in ``$(BUILD)/eco/src``. It holds the frozen RTL, testbench, model and
+generator with the patches of eco/, and every case file written again by the
+patched generator from the patched model. The release 1.1 design file points
+the testbench's ``CASE_FOLDER`` define at the copy's cases. Release 1.0
+keeps its own sources and cases in the checkout.
+
 Where the outcome depends on the phase of the two clocks (an access against
 a strobe, a reset inside a transfer), the case lists every outcome that the
 specification allows, each with the range of cycles in which the access can
@@ -44,8 +51,9 @@ Runs
      - Reset values, every register, write-one-to-clear, undefined addresses,
        refused writes, ENABLE cleared after shot 5 of 16 (R2), ABORT after 3
        of 16 shots (S4), ABORT swept across the cycles after a final window
-       followed at once by a single-shot measurement, and a GATE write swept
-       across the first strobe's acceptance cycle (S3).
+       followed at once by a single-shot measurement, and GATE and
+       AMPLITUDE_MIN writes swept across the first strobe's acceptance cycle
+       (S3).
    * - strobes
      - Stray strobes during the gate delay and inside a window at G = 0, 255,
        256 and 65,535, a strobe 255 cycles after an accepted one (R3, R6),
@@ -64,17 +72,38 @@ Runs
    * - single
      - SHOTS = 0 measurements back to back as fast as the bank release
        allows (S2).
+   * - amplitude
+     - AMPLITUDE_MIN: its reset value, the 16 bits kept and their sign
+       extension, floors equal to the amplitude and one LSB above and below
+       it for a positive and a negative amplitude, the lowest amplitude
+       (-2048.0) at floors 0x8000 and 0x8001, the full-scale amplitude at
+       0x7FFF and at its own value, each floor written between measurements,
+       a write refused while busy, and each reset alone in mid-traffic.
+
+The GATE and AMPLITUDE_MIN writes of the registers run form one sweep. Each
+section raises its write at the same stamp and in the same clock phase, so
+the write is performed in the same cycle in every section, and the first
+strobe moves by one cycle from section to section. A stamp that moved
+instead would follow the cfg_clk edges in steps of two or three cycles and
+could miss the acceptance cycle, which happened to the earlier GATE sweep
+once 0x09 joined the registers of registers_access. A floor write shows its
+cycle only through the result and STATUS.REFUSED, so a lock one cycle late
+would look like an earlier write. The GATE sections, whose two shots show on
+which side of the acceptance their write fell, pin the cycle, and cover
+points require the floor to be taken in the cycle before the acceptance and
+refused in the acceptance cycle.
 
 Every run checks that ``reg_rdata`` changes only at cfg_clk edges while a
 request waits for its acknowledge, and that it holds from the rise of
-``reg_ack`` until ``reg_req`` has been seen low. The eight runs take about
-5 s on the RTL.
+``reg_ack`` until ``reg_req`` has been seen low. The nine runs take about
+6 s of processor time on the RTL.
 
-At three lanes all eight runs pass (``signoff run signoff/tof_ranging.toml
---only lock,design,bench``). The workload gives processing_cycles 417, the
-cycles from the one after P to the rise of ``res_valid``, against the bound
-of 32 x ceil(33/3) + 72 = 424, and capture_cycles 4096. Every result agrees
-with the model in value and cycle.
+All nine runs pass on release 1.1 (``make check-function-eco``), and the
+eight runs of release 1.0 still pass on release 1.0 from the same checkout
+(``signoff run signoff/tof_ranging.toml --only lock,design,bench``). The
+workload gives processing_cycles 417, the cycles from the one after P to the
+rise of ``res_valid``, against the bound of 32 x ceil(33/3) + 72 = 424, and
+capture_cycles 4096. Every result agrees with the model in value and cycle.
 
 The 2^16-shot case (tests/long/) runs for about 16.8 million cycles and two
 minutes, outside sign-off. It drives the sums to their largest value and
@@ -108,11 +137,12 @@ it counts neither at a release nor in gatesim.
 Mutants
 -------
 
-At three lanes, the design's own bench catches 27 of 30 mutants over all
-modules and 19 of 20 in control logic (``signoff run
-signoff/tof_ranging.toml --only coverage,mutants,faults``). With the
-test-mode bench added as an extra bench, the check catches 28 of 30 and 20
-of 20.
+On release 1.1, as on release 1.0, the design's own bench catches 27 of 30
+mutants over all modules and 19 of 20 in control logic (``make
+check-function-eco``, and ``signoff run signoff/tof_ranging.toml --only
+coverage,mutants,faults`` for release 1.0). With the test-mode bench added
+as an extra bench, the check catches 28 of 30 and 20 of 20. The draw on
+release 1.1 holds the same mutants below.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +199,12 @@ Planted faults
 
 Sign-off's faults check plants four patches of tests/cases/faults/ in a copy of
 the project, each undoing the fix of one serious finding of the design
-review, and requires the bench run that tests that fix to fail. At three
-lanes all four are caught:
+review, and requires the bench run that tests that fix to fail. For release
+1.1 the patches go into the frozen sources of the copy, and ``make
+eco-source`` builds the release 1.1 copy from them. There the S3 fault
+(``config_unlocked_at_port``) ties the register file's ``first_accept``
+input low in place of editing its lock, whose lines release 1.1 changes. At
+three lanes all four are caught on both releases:
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +216,9 @@ lanes all four are caught:
    * - ``start_over_pending_result``: processing starts while a result waits
      - S1
      - backpressure (section backpressure_three, wrong result)
-   * - ``config_unlocked_at_accept``: BUSY and the configuration lock start
-       one cycle late
+   * - ``config_unlocked_at_accept``, on release 1.1
+       ``config_unlocked_at_port``: BUSY and the configuration lock start one
+       cycle late
      - S3
      - registers (section registers_gate_04, shot 1 with the new gate)
    * - ``abort_ignored``: CONTROL.ABORT has no effect
@@ -204,7 +239,9 @@ Coverage
 --------
 
 At three lanes the eight runs reach every line (517) and every branch (229)
-of the RTL, and so do the nine runs with the test-mode bench.
+of the RTL of release 1.0, and so do the nine runs with the test-mode bench.
+The nine runs of release 1.1 reach every line (521) and every branch (232)
+of its RTL.
 
 Not covered by simulation
 -------------------------
@@ -212,5 +249,6 @@ Not covered by simulation
 SHOTS = 16 combined with a large gate delay is too long to simulate. The
 SRAM model runs with the kit's functional switch, without its timing checks.
 The gate-level runs of sign-off (gatesim) and the scan shift simulation use
-the final netlist, and were not run for the change to three lanes. The
+the final netlist, and were not run for the change to three lanes or for
+release 1.1. The
 test-mode bench runs on the RTL and on the mutants only.
