@@ -93,3 +93,4 @@ include flow/route.mk
 include flow/views.mk
 include flow/doc.mk
 include flow/eco_source.mk
+include flow/eco.mk

@@ -2,7 +2,6 @@
 # the stages above rebuild from the frozen scripts. Its RTL, bench and
 # cases are a patched copy (flow/eco_source.mk), and its database, views
 # and sign-off live in their own folder inside the build.
-ECO_BUILD := $(BUILD)/eco
 
 .PHONY: eco eco-synth eco-views eco-views-commit signoff-eco signoff-eco-run
 

@@ -1,5 +1,6 @@
-include = "signoff/tof_ranging.limits.toml"
-name = "tof_ranging"
+include = ["signoff/tof_ranging.limits.toml", "signoff/tof_ranging_layout.toml"]
+# its own name keeps its figures apart from release 1.0's in runs/signoff.csv
+name = "tof_ranging-eco"
 design = "$build/eco/design.json"
 patience = 3
 
@@ -7,15 +8,6 @@ patience = 3
 # $build/eco/src by make eco-source, which also writes the design file
 [vars]
 build = "build"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_enable = 0 }
-ports = ["scan_enable", "scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted after synthesis"
 
 [[extra_bench]]
 top = "tof_ranging_test_mode_tb"
@@ -45,3 +37,47 @@ fails = "bench:run/test=registers"
 patch = "tests/cases/faults/ack_during_compute_reset.patch"
 build = "make -f flow/eco_source.mk eco-source BUILD=$build"
 fails = "bench:run/test=resets"
+
+[files]
+synth = "$build/eco/1_synth.v"
+odb = "$build/eco/final.odb"
+gds = "$build/eco/final.gds"
+
+# Release 1.1 against release 1.0's final database. The new flops and their
+# clock buffers are the ECO's own sinks and cells on the clock tree.
+[frozen]
+start = "$build/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_registers.amplitude_min*", "clkbuf_eco_*"]
+reason = "the sixteen AMPLITUDE_MIN flops are new clk sinks, hung on leaf nets with room or on the ECO's own leaf buffers"
+
+# The ECO's own targets, from the patch's list of cells and nets and the
+# buffers planned beside it (runs/r12_eco.rst).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# views of release 1.1
+[[rebuilt]]
+committed = "views/1.1/tof_ranging.lef"
+built = "$build/eco/views/tof_ranging.lef"
+
+[[rebuilt]]
+committed = "views/1.1/tof_ranging_*.lib"
+built = "$build/eco/views/tof_ranging_*.lib"
+
+[[rebuilt]]
+committed = "views/1.1/tof_ranging_*.sdc"
+built = "$build/eco/views/tof_ranging_*.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/tof_ranging_scan.json"
+built = "$build/eco/views/tof_ranging_scan.json"
+
+[[rebuilt]]
+committed = "views/1.1/tof_ranging.sha256"
+built = "$build/eco/views/tof_ranging.sha256"
