@@ -1,7 +1,11 @@
 view_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 view_modes := func shift
+# Release 1.1 adds an early Liberty view at each corner, which is written
+# only when EARLY_VIEWS=1.
+early_corners := $(if $(filter 1,$(EARLY_VIEWS)),$(view_corners))
 view_files := $(addprefix $(BUILD)/views/tof_ranging,.gds .lef .v _scan.json \
-	$(foreach mode,$(view_modes),_$(mode).sdc) $(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef))
+	$(foreach mode,$(view_modes),_$(mode).sdc) $(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef) \
+	$(foreach corner,$(early_corners),_$(corner)_early.lib))
 checks := $(BUILD)/signoff
 # sign-off's own run may use more cores than the flow's pinned THREADS
 SIGNOFF_JOBS ?= $(THREADS)
@@ -19,10 +23,14 @@ views: $(view_files) $(BUILD)/views/tof_ranging.sha256
 # them to each build. The GDS, netlist and SPEF stay out of the repository,
 # and the checksums of every view stand for them.
 committed_views := tof_ranging.lef tof_ranging_scan.json tof_ranging.sha256 \
-	$(foreach mode,$(view_modes),tof_ranging_$(mode).sdc) $(foreach corner,$(view_corners),tof_ranging_$(corner).lib)
+	$(foreach mode,$(view_modes),tof_ranging_$(mode).sdc) $(foreach corner,$(view_corners),tof_ranging_$(corner).lib) \
+	$(foreach corner,$(early_corners),tof_ranging_$(corner)_early.lib)
 
-$(BUILD)/views/tof_ranging.sha256: $(view_files)
-	cd $(BUILD)/views && sha256sum $(notdir $(view_files)) > $(@F)
+# The list follows EARLY_VIEWS, so it is summed on every call and rewritten
+# only when it changes.
+$(BUILD)/views/tof_ranging.sha256: $(view_files) FORCE
+	cd $(BUILD)/views && sha256sum $(notdir $(view_files)) > $(@F).new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 views-commit: $(BUILD)/views/tof_ranging.sha256
 	@mkdir -p views
@@ -37,6 +45,13 @@ $(BUILD)/views/tof_ranging.lef $(BUILD)/views/tof_ranging.v &: $(BUILD)/8_final.
 $(BUILD)/views/tof_ranging_%.lib $(BUILD)/views/tof_ranging_%.spef: $(BUILD)/8_final.odb flow/views.tcl flow/common.tcl constraints/func.sdc
 	@mkdir -p $(BUILD)/logs
 	VIEW=$* openroad -exit -no_splash -no_init -threads $(THREADS) -log $(BUILD)/logs/views_$*.log flow/views.tcl
+
+# The early view of a corner is timed on the late session's SPEF and takes
+# its setup and hold arcs from the late view.
+$(BUILD)/views/tof_ranging_%_early.lib: $(BUILD)/views/tof_ranging_%.lib $(BUILD)/views/tof_ranging_%.spef $(BUILD)/8_final.odb \
+		flow/views.tcl flow/common.tcl constraints/func.sdc
+	@mkdir -p $(BUILD)/logs
+	VIEW=$*_early openroad -exit -no_splash -no_init -threads $(THREADS) -log $(BUILD)/logs/views_$*_early.log flow/views.tcl
 
 $(BUILD)/views/tof_ranging.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)

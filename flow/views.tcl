@@ -28,49 +28,80 @@ if {$view eq "abstract"} {
 }
 
 set role [lindex [split $view _] 0]
-read_liberty $cell_lib($role)
-read_liberty $sram_lib($role)
+set corner [regsub {_early$} $view {}]
+set libraries [list $cell_lib($role) $sram_lib($role)]
+
+# early view
+# write_timing_model writes the latest clock to output only. With one corner
+# and the derates set aside, the kit's pin capacitance ranges are all that
+# set the early delays apart from the late ones, so the early session reads
+# the libraries with each range narrowed to its low end. The latest arrival
+# at an output is then the earliest, as long as a single path leads there
+# from the clock, which check-liberty holds to the layout's early timing.
+if {$view ne $corner} {
+    file mkdir $build/early
+    set narrowed {}
+    foreach library $libraries {
+        set in [open $library]
+        set text [read $in]
+        close $in
+        regsub -all {(capacitance_range\s*\(\s*)([0-9.eE+-]+)(\s*,\s*)[0-9.eE+-]+} $text {\1\2\3\2} text
+        set copy $build/early/[file tail $library]
+        set out [open $copy w]
+        puts -nonewline $out $text
+        close $out
+        lappend narrowed $copy
+    }
+    set libraries $narrowed
+}
+
+foreach library $libraries {
+    read_liberty $library
+}
 read_db $build/final.odb
 
 # parasitics
-# The flow's set_layer_rc leaves 2 ohm a cut on Via1 to Via4 in the
-# database, where the technology LEF states 20. Extraction takes the LEF's
-# values of every cut layer, as sign-off does.
-set layer ""
-foreach line [split [read [open $tech_lef]] "\n"] {
-    regexp {^LAYER\s+(\S+)} $line -> layer
-    if {[regexp {^END\s} $line]} {
-        set layer ""
-    }
-    if {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        set cut [[ord::get_db_tech] findLayer $layer]
-        if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
-            $cut setResistance $ohms
+# The early session reads the late session's extraction.
+if {$view eq $corner} {
+    # The flow's set_layer_rc leaves 2 ohm a cut on Via1 to Via4 in the
+    # database, where the technology LEF states 20. Extraction takes the LEF's
+    # values of every cut layer, as sign-off does.
+    set layer ""
+    foreach line [split [read [open $tech_lef]] "\n"] {
+        regexp {^LAYER\s+(\S+)} $line -> layer
+        if {[regexp {^END\s} $line]} {
+            set layer ""
+        }
+        if {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            set cut [[ord::get_db_tech] findLayer $layer]
+            if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+                $cut setResistance $ohms
+            }
         }
     }
-}
 
-# The kit's extraction rules are nominal. The slow and fast views take the
-# capacitance 12% over and under them, the spread of the kit's other rule
-# sets, as sign-off does.
-set capacitance [dict get {slow 1.12 typ 1.0 fast 0.88} $role]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-adjust_rc -cc_factor $capacitance -gndc_factor $capacitance
-write_spef $views/tof_ranging_$view.spef
+    # The kit's extraction rules are nominal. The slow and fast views take the
+    # capacitance 12% over and under them, the spread of the kit's other rule
+    # sets, as sign-off does.
+    set capacitance [dict get {slow 1.12 typ 1.0 fast 0.88} $role]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    adjust_rc -cc_factor $capacitance -gndc_factor $capacitance
+    write_spef $views/tof_ranging_$view.spef
 
-# write_spef stamps the time of writing, which is left empty so that a
-# rebuild from the same layout is byte for byte the same.
-set spef [open $views/tof_ranging_$view.spef]
-set text [read $spef]
-close $spef
-if {![regsub -line {^\*DATE ".*"$} $text {*DATE ""} text]} {
-    error "views: no *DATE line in tof_ranging_$view.spef"
+    # write_spef stamps the time of writing, which is left empty so that a
+    # rebuild from the same layout is byte for byte the same.
+    set spef [open $views/tof_ranging_$view.spef]
+    set text [read $spef]
+    close $spef
+    if {![regsub -line {^\*DATE ".*"$} $text {*DATE ""} text]} {
+        error "views: no *DATE line in tof_ranging_$view.spef"
+    }
+    set spef [open $views/tof_ranging_$view.spef w]
+    puts -nonewline $spef $text
+    close $spef
 }
-set spef [open $views/tof_ranging_$view.spef w]
-puts -nonewline $spef $text
-close $spef
-read_spef $views/tof_ranging_$view.spef
+read_spef $views/tof_ranging_$corner.spef
 
 # functional constraints
 # write_timing_model adds a clock port's driving cell to every arc of the
@@ -91,6 +122,49 @@ read_sdc [file dirname $flow]/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # A set_load after the first read is timed only once the SPEF is read again.
-read_spef $views/tof_ranging_$view.spef
+read_spef $views/tof_ranging_$corner.spef
 
-write_timing_model -library_name tof_ranging_$view -cell_name tof_ranging $views/tof_ranging_$view.lib
+if {$view eq $corner} {
+    write_timing_model -library_name tof_ranging_$view -cell_name tof_ranging $views/tof_ranging_$view.lib
+    exit
+}
+write_timing_model -library_name tof_ranging_$view -cell_name tof_ranging $build/early/tof_ranging_${corner}_narrowed.lib
+
+# The early view takes the narrowed model's port capacitances and clock to
+# output arcs, and keeps the late view's setup and hold arcs and clock tree
+# paths. Hold is worst with the late capture clock against the early data,
+# which the narrowed session would time early as well.
+set late [open $views/tof_ranging_$corner.lib]
+set late_lines [split [read $late] \n]
+close $late
+set early [open $build/early/tof_ranging_${corner}_narrowed.lib]
+set early_lines [split [read $early] \n]
+close $early
+if {[llength $late_lines] != [llength $early_lines]} {
+    error "views: the late and the narrowed model of $corner differ in length"
+}
+
+set lines {}
+set number 0
+set type ""
+foreach late_line $late_lines early_line $early_lines {
+    incr number
+    if {[regexp {^\s*timing\s*\(\s*\)} $late_line]} {
+        set type ""
+    }
+    regexp {^\s*timing_type\s*:\s*(\w+)} $late_line -> type
+    if {$late_line eq $early_line} {
+        lappend lines $late_line
+    } elseif {$number == 1 && [regexp {^library\s*\(} $late_line]} {
+        lappend lines $early_line
+    } elseif {[regexp {^\s*capacitance\s*:} $late_line]} {
+        lappend lines $early_line
+    } elseif {[regexp {^\s*values\s*\(} $late_line]} {
+        lappend lines [expr {$type in {rising_edge falling_edge} ? $early_line : $late_line}]
+    } else {
+        error "views: line $number of the late and the narrowed model of $corner differ: $late_line"
+    }
+}
+set out [open $views/tof_ranging_$view.lib w]
+puts -nonewline $out [join $lines \n]
+close $out
