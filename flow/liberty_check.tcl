@@ -3,7 +3,10 @@ source $flow/common.tcl
 set corner $::env(CORNER)
 set role [lindex [split $corner _] 0]
 set views $build/views
-set liberty [expr {[info exists ::env(LIBERTY)] ? $::env(LIBERTY) : "$views/tof_ranging_$corner.lib"}]
+set analysis [expr {[info exists ::env(ANALYSIS)] ? $::env(ANALYSIS) : "late"}]
+set path_delay [dict get {late max early min} $analysis]
+set view_name [dict get [dict create late $corner early ${corner}_early] $analysis]
+set liberty [expr {[info exists ::env(LIBERTY)] ? $::env(LIBERTY) : "$views/tof_ranging_$view_name.lib"}]
 
 # The view's arcs, as {pin related_pin timing_type table} -> values. Only the
 # shapes of line that write_timing_model writes are read.
@@ -147,8 +150,8 @@ foreach clock [all_clocks] {
 }
 
 # The view's clock to output is the latest arrival at the port from the
-# clock's edge with no load beyond the port's own net, where its table is
-# read.
+# clock's edge, or the earliest in an early view, with no load beyond the
+# port's own net, where its table is read.
 set loads {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -156,10 +159,10 @@ foreach clock [all_clocks] {
     foreach port [all_outputs] {
         set port_name [get_full_name $port]
         set net [[[[sta::top_instance] find_pin $port_name] term] net]
-        dict set loads $port_name [expr {1e12 * [$net capacitance [sta::cmd_scene] max]}]
+        dict set loads $port_name [expr {1e12 * [$net capacitance [sta::cmd_scene] $path_delay]}]
         foreach edge {rise fall} {
             foreach rf {rise fall} {
-                set ends [find_timing_paths -${edge}_from $clock -${rf}_to $port -path_delay max \
+                set ends [find_timing_paths -${edge}_from $clock -${rf}_to $port -path_delay $path_delay \
                     -group_path_count 1 -endpoint_path_count 1]
                 foreach end $ends {
                     set key [list $port_name $name [dict get {rise rising_edge fall falling_edge} $edge] cell_$rf]
@@ -209,11 +212,18 @@ dict for {key values} $view {
     }
 }
 
-puts [format "liberty %s: %s arcs compared, largest difference %.2f ps" $corner \
+puts [format "liberty %s: %s arcs compared, largest difference %.2f ps" $view_name \
     [join [lmap {type count} $counts {list $count $type}] ", "] [expr {1000 * $largest}]]
 foreach miss [lrange $misses 0 19] {
     puts "  $miss"
 }
 if {[llength $misses]} {
-    error "liberty $corner: [llength $misses] arcs of [file tail $liberty] disagree with the layout"
+    error "liberty $view_name: [llength $misses] arcs of [file tail $liberty] disagree with the layout"
+}
+
+# a view or a layout without arcs of a kind is a check not made
+foreach kind {setup_* hold_* *_edge} {
+    if {![llength [dict keys $counts $kind]]} {
+        error "liberty $view_name: no $kind arc compared"
+    }
 }

@@ -14,7 +14,7 @@ sram_models := $(kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: views signoff signoff-run check-scan check-xprop check-tm2 check-tm2-fault check-antenna check-antenna-fault check-loop check-clock-slew \
-	check-sdc check-sdc-fault check-liberty check-liberty-fault check-scan-description check-scan-description-fault \
+	check-sdc check-sdc-fault check-liberty check-liberty-fault check-liberty-early-fault check-scan-description check-scan-description-fault \
 	check-reset-proof check-reset-proof-fault views-commit
 
 views: $(view_files) $(BUILD)/views/tof_ranging.sha256
@@ -73,7 +73,7 @@ $(BUILD)/views/tof_ranging_scan.json: $(BUILD)/8_final.odb $(BUILD)/views/tof_ra
 # step runs, and the closing line counts those that passed and failed.
 signoff_steps := signoff-run check-scan check-xprop check-tm2 check-tm2-fault check-antenna check-antenna-fault check-loop check-clock-slew \
 	check-sdc check-sdc-fault check-liberty check-liberty-fault check-scan-description check-scan-description-fault \
-	check-reset-proof check-reset-proof-fault
+	check-reset-proof check-reset-proof-fault $(if $(early_corners),check-liberty-early-fault)
 
 signoff: views
 	@passed=0; failed=0; \
@@ -200,14 +200,17 @@ check-sdc-fault: $(sdc_views)
 	fi
 	grep "time the views apart" $(checks)/sdc/fault.log
 
-# Liberty views against the netlist and SPEF views, one corner a session
-check-liberty: $(foreach corner,$(view_corners),$(BUILD)/views/tof_ranging_$(corner).lib) $(sdc_views)
+# Liberty views against the netlist and SPEF views, one view a session. An
+# early view is held to the early analysis of the same corner.
+check-liberty: $(foreach corner,$(view_corners),$(BUILD)/views/tof_ranging_$(corner).lib) \
+		$(foreach corner,$(early_corners),$(BUILD)/views/tof_ranging_$(corner)_early.lib) $(sdc_views)
 	@mkdir -p $(checks)/liberty
 	@failed=0; \
-	for corner in $(view_corners); do \
-		log=$(checks)/liberty/$$corner.log; \
-		CORNER=$$corner sta -no_splash -threads $(THREADS) -exit flow/liberty_check.tcl > $$log 2>&1 || failed=1; \
-		grep -h "^liberty \|^  \|^Error" $$log || { echo "liberty $$corner: no result, see $$log"; failed=1; }; \
+	for view in $(view_corners) $(addsuffix _early,$(early_corners)); do \
+		log=$(checks)/liberty/$$view.log; \
+		case $$view in *_early) analysis=early;; *) analysis=late;; esac; \
+		CORNER=$${view%_early} ANALYSIS=$$analysis sta -no_splash -threads $(THREADS) -exit flow/liberty_check.tcl > $$log 2>&1 || failed=1; \
+		grep -h "^liberty \|^  \|^Error" $$log || { echo "liberty $$view: no result, see $$log"; failed=1; }; \
 	done; \
 	test $$failed -eq 0
 
@@ -220,6 +223,22 @@ check-liberty-fault: $(BUILD)/views/tof_ranging_fast_1p32V_m40C.lib $(sdc_views)
 		cat $(checks)/liberty/fault.log; echo "liberty: the check passed a view with a shifted arc"; exit 1; \
 	fi
 	grep "^  res_valid rising_edge clk cell_rise" $(checks)/liberty/fault.log
+
+# the early fast view with one clock to output table 3 ps late, which would
+# hide a hold miss of that size at the SoC
+ifneq ($(early_corners),)
+check-liberty-early-fault: $(BUILD)/views/tof_ranging_fast_1p32V_m40C_early.lib $(sdc_views)
+	@mkdir -p $(checks)/liberty
+	tclsh tests/cases/liberty_early_fault.tcl $(BUILD)/views/tof_ranging_fast_1p32V_m40C_early.lib $(checks)/liberty/early_fault.lib
+	@if LIBERTY=$(checks)/liberty/early_fault.lib CORNER=fast_1p32V_m40C ANALYSIS=early sta -no_splash -threads $(THREADS) -exit \
+		flow/liberty_check.tcl > $(checks)/liberty/early_fault.log 2>&1; then \
+		cat $(checks)/liberty/early_fault.log; echo "liberty: the check passed an early view with a shifted arc"; exit 1; \
+	fi
+	grep "^  res_valid rising_edge clk cell_fall" $(checks)/liberty/early_fault.log
+else
+check-liberty-early-fault:
+	@echo "liberty: the early views are written only with EARLY_VIEWS=1"; exit 1
+endif
 
 # scan description against the chains that tests/scan traces
 $(checks)/scan/chains.txt: $(BUILD)/8_final.odb tests/scan/chains.tcl
