@@ -39,6 +39,12 @@ The build writes every view from the final layout into its views folder.
      - Port arcs at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
        (1.32 V, -40 C), each written by write_timing_model from the routed
        layout and its parasitics in a session of its own
+   * - Early timing models, from release 1.1
+     - ``tof_ranging_slow_1p08V_125C_early.lib``,
+       ``tof_ranging_typ_1p20V_25C_early.lib``,
+       ``tof_ranging_fast_1p32V_m40C_early.lib``
+     - Port arcs of the same three corners with the clock to output of the
+       early analysis, for the SoC's hold checks
    * - Parasitics
      - ``tof_ranging_<corner>.spef``, one for each corner above
      - Extraction of the routed layout, with the capacitance 12% above
@@ -65,12 +71,69 @@ therefore fails sign-off until the new views are committed. The project's own
 checks hold the views to the layout as well. The mode SDCs must give the
 netlist and SPEF views the worst slack that the flow's constraints give the
 layout to within 2 ps, the Liberty arcs must agree with timing of the layout
-at each corner to within 1 ps, and the scan description must name the chains
-traced in the netlist.
+at each corner to within 1 ps, the late views with its late analysis and the
+early views with its early one, and the scan description must name the
+chains traced in the netlist.
 
 The tables of pins, port timing, supply straps and scan chains in this
 document are generated from the delivered views by ``make
 integration-tables``, so they describe the same layout.
+
+Late and early timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner has a late view, ``tof_ranging_<corner>.lib``, and from release
+1.1 an early view, ``tof_ranging_<corner>_early.lib``. The two differ only
+where the SoC's early and late analyses read different figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Arcs and attributes
+     - Late view
+     - Early view
+   * - Clock to output, with output transition
+     - Latest arrival at the port
+     - Earliest arrival at the port
+   * - Input pin capacitance
+     - Load of the port's net, with the high end of the kit's pin
+       capacitance ranges
+     - The same load with the low end of the ranges
+   * - Setup and hold
+     - Worst over the macro's registers
+     - The same arcs as the late view
+   * - Clock tree paths
+     - Shortest and longest insertion delay
+     - The same arcs as the late view
+
+The hold arcs of both views already take the late clock inside the macro
+against the early data, which is the worst case for hold. On the layout of
+release 1.0 the early clock to output lies 16 ps to 65 ps below the late one
+at the fast corner and 21 ps to 111 ps below it at the slow corner, so an SoC
+that times hold on the output ports with the late views is optimistic by as
+much.
+
+Load the late view of a corner for the late analysis and its early view for
+the early analysis. In OpenSTA, for the fast corner:
+
+.. code-block:: tcl
+
+   read_liberty -max tof_ranging_fast_1p32V_m40C.lib
+   read_liberty -min tof_ranging_fast_1p32V_m40C_early.lib
+
+Setup checks then take the late clock to output and hold checks the early
+one. Other timers take the pair as their late and early or max and min
+libraries of the same corner. Each view carries one corner, so a multi-corner
+analysis loads one pair for each corner.
+
+write_timing_model writes the latest clock to output only. The early view is
+therefore written in a session whose libraries have each pin capacitance
+range narrowed to its low end, which is all that separates the early from the
+late delays at one corner once the derates are set aside. The latest arrival
+of that session is the earliest of the layout wherever a single path leads
+from the clock to the output, and the project's own check confirms it against
+the early analysis of the netlist and SPEF views.
 
 Figures of the delivered layout
 -------------------------------
@@ -387,13 +450,13 @@ Open items
      - Sign-off fed each TopMetal1 strap at one ideal point at mid-height,
        not through the SoC's grid.
      - Land on every strap and add the SoC grid's drop to the macro's.
-   * - Late clock to output only
-     - write_timing_model writes only the late clock to output, so the
-       minimum clock to output of each output group comes from late arcs
-       and is higher than the layout's. SoC hold checks on the output ports
-       are therefore optimistic.
-     - Check hold on the output ports with the netlist and SPEF views at
-       the fast corner, or with a margin.
+   * - Late clock to output only in release 1.0
+     - The Liberty views of release 1.0 carry only the late clock to
+       output, which is higher than the layout's early one. SoC hold checks
+       on the output ports with these views are therefore optimistic.
+     - Use the early views of release 1.1 for hold. With release 1.0, check
+       hold on the output ports with the netlist and SPEF views at the fast
+       corner, or with a margin.
    * - Density not checked
      - The macro carries no metal fill, and sign-off did not run the
        density rules.
