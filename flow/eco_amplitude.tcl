@@ -232,10 +232,12 @@ new_cell nand2_1 eco_below_amplitude_min_n [list A $signal(u_result.composed) B 
 gate_in_front u_result.hold_in_range_reg and2_1 eco_hold_in_range [list A OLD B $below_floor]
 
 # taps on existing nets
-# An existing net takes at most one new load, so that its driver sees
-# little change. Where the patch needs more, a tap buffer beside the driver
-# carries them, and where a net is already at the fanout limit of 8, the
-# tap also takes over the existing load nearest to it.
+# An existing net reaches the patch only through a tap buffer beside its
+# driver, so that no existing wire grows longer. A new load far from the
+# driver of busy cost 0.35 ns on the register file's worst path. Where a net
+# is already at the fanout limit of 8, the tap also takes over the existing
+# load nearest to it. The nets that fed a gated D pin end at that pin as
+# before, since the gate is placed at its register.
 proc pin_loads {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -252,6 +254,7 @@ proc centre {inst} {
 }
 
 set anchors [dict create]
+set d_nets {}
 foreach inst $patch_cells {
     if {[string match eco_held_rdata_* [$inst getName]] || [$inst getName] in {eco_refused_flag eco_hold_in_range}} {
         foreach iterm [[[$inst findITerm X] getNet] getITerms] {
@@ -260,6 +263,12 @@ foreach inst $patch_cells {
             }
         }
         dict set anchors $inst [centre $flop]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $terms [$net getName]]} {
+                lappend d_nets [$net getName]
+            }
+        }
     }
 }
 set sources {}
@@ -271,7 +280,7 @@ foreach net [$block getNets] {
                 lappend loads $iterm
             }
         }
-        if {[llength $loads] > 1 || ([llength $loads] == 1 && [pin_loads $net] > 8)} {
+        if {[llength $loads] > 0 && [lsearch -exact $d_nets [$net getName]] < 0} {
             lappend sources [list $net $loads]
         }
     }
