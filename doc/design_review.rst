@@ -196,3 +196,66 @@ plan, and the bench run (``+test=NAME``) or flow run that covers it.
      - minor
      - Corrected text.
      - registers
+
+Release 1.1
+-----------
+
+The plan of release 1.1, a minimum-amplitude qualifier made as a functional
+ECO on release 1.0's routed database, was reviewed before the ECO was
+written (E1 to E5). The bench runs named here are those of the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Copying the changed registers' fan-in cones from a resynthesis would
+       replace the read multiplexer over the walk table and both range
+       comparators, about 1,000 cells each way, and fail the frozen
+       placement, which counts a removed cell.
+     - serious
+     - A hand-written additive patch: the sixteen new flops with their own
+       cones, one gate in front of the D pin of each changed register, and
+       equivalence against the synthesis of the patched RTL.
+     - sign-off's frozen, equiv and goals checks of release 1.1 (runs r12
+       and r13)
+   * - E2
+     - The released scan description step compares each traced chain with
+       the placement stage's chain report, so it stops on a chain 16 flops
+       longer, and the views and scan checks read the release's chains.
+     - serious
+     - The ECO stage writes its own chain report, release 1.1 has its own
+       views and configuration, and the plan gives the longer chain and shift.
+     - scan flush, scan description check and its planted fault on the ECO
+       layout (run r13)
+   * - E3
+     - One new leaf buffer cannot carry sixteen flops, and the new flops also
+       load the compute reset, scan enable and data nets, each already
+       buffered to 8, while the released ECO stage repairs only slew and
+       capacitance.
+     - serious
+     - Two new leaf buffers on upper nets of the register tree, taps beside
+       the drivers of existing nets, fanout repair on every touched net, and
+       the new clock buffers listed under the frozen clock tree's exceptions.
+     - sign-off's electrical and frozen checks, and the new sinks' insertion
+       against the mean at slow and fast (run r13)
+   * - E4
+     - The plan said that after reset the block behaves as release 1.0 except
+       the ID. A read of 0x09 returned 0 in 1.0 and returns 0xFFFF_8000 in
+       1.1, a write to 0x09 now sets the floor, and one while BUSY now sets
+       REFUSED. The released register cases write and read 0x09.
+     - serious
+     - The plan and the interface list these differences, and the patch
+       regenerates the affected cases.
+     - registers, amplitude
+   * - E5
+     - A write of 0x0000_8000, meant as +2048, stores -2048.0, since only
+       bits 15:0 are kept, and then passes every result.
+     - minor
+     - The specification states that bits 31:16 are ignored, as for WALK.
+     - amplitude

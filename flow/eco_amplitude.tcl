@@ -111,35 +111,35 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 # address decode
-set high_zero [new_net eco_address_high_zero]
+set high_zero [new_net eco_net_address_high_zero]
 new_cell nor4_1 eco_address_high_zero [list A $address(7) B $address(6) C $address(5) D $address(4) Y $high_zero]
-set bits_21_zero [new_net eco_address_bits_21_zero]
+set bits_21_zero [new_net eco_net_address_bits_21_zero]
 new_cell nor2_1 eco_address_bits_21_zero [list A $address(2) B $address(1) Y $bits_21_zero]
-set select_09 [new_net eco_select_amplitude_min]
+set select_09 [new_net eco_net_select_amplitude_min]
 new_cell and4_1 eco_select_amplitude_min [list A $high_zero B $address(3) C $address(0) D $bits_21_zero X $select_09]
-set low_zero [new_net eco_address_low_zero]
+set low_zero [new_net eco_net_address_low_zero]
 new_cell nor4_1 eco_address_low_zero [list A $address(3) B $address(2) C $address(1) D $address(0) Y $low_zero]
-set select_00 [new_net eco_select_id]
+set select_00 [new_net eco_net_select_id]
 new_cell and2_1 eco_select_id [list A $high_zero B $low_zero X $select_00]
-set read_id_n [new_net eco_read_id_n]
+set read_id_n [new_net eco_net_read_id_n]
 new_cell nand2_1 eco_read_id_n [list A $signal(access) B $select_00 Y $read_id_n]
-set read_id [new_net eco_read_id]
+set read_id [new_net eco_net_read_id]
 new_cell inv_1 eco_read_id [list A $read_id_n Y $read_id]
 
 # write and refusal
 # A write while busy is refused. The net busy already holds first_accept,
 # and it lies on the register file's worst path, so it takes one new load.
-set access_09 [new_net eco_access_amplitude_min]
+set access_09 [new_net eco_net_access_amplitude_min]
 new_cell and2_1 eco_access_amplitude_min [list A $signal(access) B $select_09 X $access_09]
-set write_09 [new_net eco_write_amplitude_min]
+set write_09 [new_net eco_net_write_amplitude_min]
 new_cell and2_1 eco_write_amplitude_min [list A $access_09 B $signal(access_write) X $write_09]
-set allowed_09 [new_net eco_write_amplitude_min_allowed]
+set allowed_09 [new_net eco_net_write_amplitude_min_allowed]
 new_cell nor2b_1 eco_write_amplitude_min_allowed [list A $signal(busy) B_N $write_09 Y $allowed_09]
 foreach copy {0 1} {
-    set load_09($copy) [new_net eco_load_amplitude_min_$copy]
+    set load_09($copy) [new_net eco_net_load_amplitude_min_$copy]
     new_cell buf_1 eco_load_amplitude_min_$copy [list A $allowed_09 X $load_09($copy)]
 }
-set refused_09 [new_net eco_refused_amplitude_min]
+set refused_09 [new_net eco_net_refused_amplitude_min]
 new_cell nor2b_1 eco_refused_amplitude_min [list A $allowed_09 B_N $write_09 Y $refused_09]
 gate_in_front u_registers.refused_flag_reg or2_1 eco_refused_flag [list A OLD B $refused_09]
 
@@ -149,10 +149,10 @@ gate_in_front u_registers.refused_flag_reg or2_1 eco_refused_flag [list A OLD B 
 for {set bit 0} {$bit < 16} {incr bit} {
     set flop u_registers.amplitude_min\[$bit\]_reg
     set q($bit) [new_net [expr {$bit == 15 ? "eco_amplitude_min_15_n" : "amplitude_min\[$bit\]"}]]
-    set d [new_net eco_amplitude_min_${bit}_d]
+    set d [new_net eco_net_amplitude_min_${bit}_d]
     set data [existing_net access_wdata\[$bit\]]
     if {$bit == 15} {
-        set inverted [new_net eco_wdata_15_n]
+        set inverted [new_net eco_net_wdata_15_n]
         new_cell inv_1 eco_wdata_15_n [list A $data Y $inverted]
         set data $inverted
     }
@@ -161,7 +161,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
     lappend amplitude_flops [existing_inst $flop]
 }
 foreach copy {0 1 2} {
-    set sign($copy) [new_net eco_amplitude_min_15_$copy]
+    set sign($copy) [new_net eco_net_amplitude_min_15_$copy]
     new_cell inv_1 eco_amplitude_min_15_$copy [list A $q(15) Y $sign($copy)]
 }
 
@@ -169,7 +169,7 @@ foreach copy {0 1 2} {
 # At 0x09 release 1.0 read 0, so each bit ORs in the floor. The ID's
 # revision changes from 1 to 2 in bits 1:0.
 foreach copy {0 1 2 3} {
-    set read_09($copy) [new_net eco_read_amplitude_min_$copy]
+    set read_09($copy) [new_net eco_net_read_amplitude_min_$copy]
     new_cell buf_1 eco_read_amplitude_min_$copy [list A $access_09 X $read_09($copy)]
 }
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -177,11 +177,11 @@ for {set bit 0} {$bit < 32} {incr bit} {
     set floor [expr {$bit < 15 ? $q($bit) : $sign([expr {($bit - 15) / 6}])}]
     set read [expr {$read_09([expr {$bit / 8}])}]
     if {$bit == 0} {
-        set term [new_net eco_read_term_0]
+        set term [new_net eco_net_read_term_0]
         new_cell and2_1 eco_read_term_0 [list A $read B $floor X $term]
         gate_in_front $flop a21o_1 eco_held_rdata_0 [list A1 OLD A2 $read_id_n B1 $term]
     } elseif {$bit == 1} {
-        set term [new_net eco_read_term_1]
+        set term [new_net eco_net_read_term_1]
         new_cell and2_1 eco_read_term_1 [list A $read B $floor X $term]
         gate_in_front $flop or3_1 eco_held_rdata_1 [list A OLD B $read_id C $term]
     } else {
@@ -195,8 +195,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
 # the top bit down.
 for {set bit 0} {$bit < 16} {incr bit} {
     set amplitude [existing_net proc_amplitude\[$bit\]]
-    set less($bit) [new_net eco_less_0_$bit]
-    set equal($bit) [new_net eco_equal_0_$bit]
+    set less($bit) [new_net eco_net_less_0_$bit]
+    set equal($bit) [new_net eco_net_equal_0_$bit]
     if {$bit == 15} {
         new_cell and2_1 eco_less_0_15 [list A $amplitude B $q(15) X $less(15)]
         new_cell xor2_1 eco_equal_0_15 [list A $amplitude B $q(15) X $equal(15)]
@@ -213,10 +213,10 @@ for {set level 1} {$level <= 4} {incr level} {
     for {set group 0} {$group < $width} {incr group} {
         set high [expr {2 * $group + 1}]
         set low [expr {2 * $group}]
-        set merged_less($group) [new_net eco_less_${level}_$group]
+        set merged_less($group) [new_net eco_net_less_${level}_$group]
         new_cell a21o_1 eco_less_${level}_$group [list A1 $equal($high) A2 $less($low) B1 $less($high) X $merged_less($group)]
         if {$group > 0} {
-            set merged_equal($group) [new_net eco_equal_${level}_$group]
+            set merged_equal($group) [new_net eco_net_equal_${level}_$group]
             new_cell and2_1 eco_equal_${level}_$group [list A $equal($high) B $equal($low) X $merged_equal($group)]
         }
     }
@@ -227,7 +227,7 @@ for {set level 1} {$level <= 4} {incr level} {
     array unset merged_less
     array unset merged_equal
 }
-set below_floor [new_net eco_below_amplitude_min_n]
+set below_floor [new_net eco_net_below_amplitude_min_n]
 new_cell nand2_1 eco_below_amplitude_min_n [list A $signal(u_result.composed) B $less(0) Y $below_floor]
 gate_in_front u_result.hold_in_range_reg and2_1 eco_hold_in_range [list A OLD B $below_floor]
 
@@ -288,7 +288,7 @@ foreach net [$block getNets] {
 set tap_count 0
 foreach source $sources {
     lassign $source net loads
-    set tap_net [new_net eco_tap_$tap_count]
+    set tap_net [new_net eco_net_tap_$tap_count]
     set tap [new_cell buf_1 eco_tap_$tap_count [list A $net X $tap_net]]
     incr tap_count
     foreach iterm $loads {
