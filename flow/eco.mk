@@ -3,7 +3,7 @@
 # cases are a patched copy (flow/eco_source.mk), and its database, views
 # and sign-off live in their own folder inside the build.
 
-.PHONY: eco eco-synth eco-views eco-views-commit signoff-eco signoff-eco-run
+.PHONY: eco eco-synth eco-views eco-views-commit eco-picture signoff-eco signoff-eco-run
 
 eco: $(ECO_BUILD)/8_final.odb
 eco-synth: $(ECO_BUILD)/1_synth.v
@@ -44,3 +44,7 @@ signoff-eco: $(ECO_BUILD)/8_final.odb $(ECO_BUILD)/1_synth.v
 
 signoff-eco-run: $(ECO_BUILD)/8_final.odb $(ECO_BUILD)/1_synth.v
 	$(eco_make) signoff-run
+
+# pictures of release 1.1 with the ECO's cells highlighted, for runs/
+eco-picture: $(ECO_BUILD)/8_final.odb
+	openroad -exit -no_splash -no_init -log $(ECO_BUILD)/logs/eco_picture.log flow/eco_picture.tcl
