@@ -17,15 +17,29 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.v.sha256
 	cd $(ECO_SRC) && BUILD=$(abspath $(ECO_BUILD)) yosys -q -l $(abspath $(ECO_BUILD))/logs/1_synth.log -c $(CURDIR)/flow/synth.tcl
 
 # the ECO stage
+# The patch is placed on release 1.0's database, its nets are routed in a
+# session that holds every other wire as an obstruction, and the routed nets
+# are spliced back into the placed layout.
 eco_inputs := $(BUILD)/final.odb $(foreach corner,slow typ fast,$(BUILD)/final_$(corner).spef) \
 	$(BUILD)/reports/4_place/scan_chains.rpt
+eco_route_scripts := flow/eco_hold_wires.py flow/eco_route.tcl flow/eco_splice.py $(call scripts_of,eco_final)
 
-$(ECO_BUILD)/8_final.odb.sha256: $(BUILD)/8_final.odb FORCE
+$(ECO_BUILD)/eco_placed.odb.sha256: $(BUILD)/8_final.odb FORCE
 	$(call hash,$(call scripts_of,eco_amplitude) constraints/func.sdc $(eco_inputs),$(call scripts_of,eco_amplitude),openroad -version)
 
-$(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/8_final.odb.sha256
+$(ECO_BUILD)/eco_placed.odb: $(ECO_BUILD)/eco_placed.odb.sha256
 	@mkdir -p $(ECO_BUILD)/logs
 	openroad -exit -no_splash -no_init -threads $(THREADS) -log $(ECO_BUILD)/logs/eco_amplitude.log flow/eco_amplitude.tcl
+
+$(ECO_BUILD)/8_final.odb.sha256: $(ECO_BUILD)/eco_placed.odb FORCE
+	$(call hash,$(eco_route_scripts) constraints/func.sdc $(addprefix $(ECO_BUILD)/,eco_placed.odb eco_placed.def eco_nets.txt),$(eco_route_scripts),openroad -version)
+
+$(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/8_final.odb.sha256
+	openroad -python -exit -no_splash -no_init flow/eco_hold_wires.py > $(ECO_BUILD)/logs/eco_hold_wires.log 2>&1 \
+		|| { tail -5 $(ECO_BUILD)/logs/eco_hold_wires.log; exit 1; }
+	openroad -exit -no_splash -no_init -threads $(THREADS) -log $(ECO_BUILD)/logs/eco_route.log flow/eco_route.tcl
+	python3 flow/eco_splice.py $(ECO_BUILD)/eco_placed.def $(ECO_BUILD)/eco_routed.def $(ECO_BUILD)/eco_spliced.def
+	openroad -exit -no_splash -no_init -threads $(THREADS) -log $(ECO_BUILD)/logs/eco_final.log flow/eco_final.tcl
 
 # views and sign-off of release 1.1, with the rules of release 1.0 run on
 # the ECO's folder

@@ -697,79 +697,20 @@ if {[llength $changed] > 0} {
     error "eco: existing cells changed: [lrange $changed 0 9]"
 }
 
-# routing of the touched nets
-# Global routing takes only the nets without wires, around the others.
+# hand-over to the routing session
+# The touched nets lose their wires here and are routed in a session of
+# their own (flow/eco_route.tcl), around the other nets' wires.
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_connect
-global_route -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -verbose 1
-set diode sg13g2_antennanp
-for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antenna.rpt] > 0} {incr round} {
-    repair_antennas $diode -ratio_margin 30
-    place_new
-    global_connect
-    detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -verbose 1
-}
-
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-global_connect
 check_placement -verbose
-write_db $build/eco.odb
-
-# deliverables
-# The same names as the release's final stage, so that the view and check
-# rules read this folder as they read the release's.
-write_db $build/8_final.odb
-file copy -force $build/8_final.odb $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-
-# extracted timing
-extract_corners final {slow 1.12 typ 1.0 fast 0.88}
-corner_summary $reports/summary.rpt "release 1.1, extracted"
-report_corner_paths
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-
-# insertion of the new flops against the mean of the clk registers
-# With both corners loaded, the late arrival is the slow corner's and the
-# early arrival the fast corner's.
-set new_pins {}
-foreach flop $amplitude_flops {
-    lappend new_pins [get_pins [string map {[ \\[ ] \\]} [scan::plain [$flop getName]]]/CLK]
-}
-set out [open $reports/insertion.rpt w]
-puts $out "corner  new flops min  max  mean   clk registers mean"
-foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set sum [expr {$sum + [get_property $pin $property]}]
-        incr count
-    }
-    set arrivals [lmap pin $new_pins {get_property $pin $property}]
-    set new_sum 0.0
-    foreach arrival $arrivals {
-        set new_sum [expr {$new_sum + $arrival}]
-    }
-    puts $out [format "%-6s  %6.3f  %6.3f  %6.3f   %6.3f" $corner [tcl::mathfunc::min {*}$arrivals] \
-        [tcl::mathfunc::max {*}$arrivals] [expr {$new_sum / [llength $arrivals]}] [expr {$sum / $count}]]
+write_db $build/eco_placed.odb
+write_def $build/eco_placed.def
+set out [open $build/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $out [scan::plain $name]
 }
 close $out
-
-set drc 0
-if {[file exists $reports/drc.rpt]} {
-    set drc [regexp -all -line {^\s*violation type} [read [open $reports/drc.rpt]]]
-}
-set antennas [check_antennas -report_file $reports/antenna.rpt]
-set out [open $reports/summary.rpt a]
-puts $out "router violations $drc"
-puts $out "antenna violations $antennas"
-close $out
-puts [read [open $reports/summary.rpt]]
-if {$drc > 0} {
-    error "eco: $drc router violations"
-}

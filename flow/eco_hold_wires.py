@@ -1,0 +1,74 @@
+# The detailed router reroutes every net near a fix that it makes, so the
+# ECO's nets are routed in a copy of the layout in which the other nets'
+# wires are routing obstructions and the nets themselves are gone.
+import os
+import re
+import sys
+
+import odb
+
+build = os.environ["BUILD"] + "/eco"
+db = odb.dbDatabase.create()
+db = odb.read_db(db, build + "/eco_placed.odb")
+block = db.getChip().getBlock()
+tech = db.getTech()
+
+with open(build + "/eco_nets.txt") as listed:
+    routed = {line.strip() for line in listed if line.strip()}
+
+# wire shapes
+# The path iterator gives segments and vias. The patches (RECT) are read
+# from the DEF of the same layout, since the decoder does not hand them to
+# Python.
+def path_boxes(wire):
+    boxes = []
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                for box in via.getBoxes():
+                    boxes.append((box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+            else:
+                boxes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return boxes
+
+patch = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+"
+                   r"\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+patches = {}
+with open(build + "/eco_placed.def") as layout:
+    text = layout.read()
+nets_section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+for entry in nets_section.split("\n- ")[1:]:
+    name = entry.split()[0]
+    for layer, x, y, x1, y1, x2, y2 in patch.findall(entry):
+        x, y = int(x), int(y)
+        patches.setdefault(name, []).append((tech.findLayer(layer), x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+
+held = 0
+shapes = 0
+for net in list(block.getNets()):
+    if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+        continue
+    if net.getName().replace("\\", "") in routed:
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        for layer, x1, y1, x2, y2 in path_boxes(wire) + patches.get(net.getName(), []):
+            if layer is None:
+                sys.exit("eco: a wire shape of %s has no layer" % net.getName())
+            odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
+            shapes += 1
+    odb.dbNet_destroy(net)
+    held += 1
+
+missing = routed - {net.getName().replace("\\", "") for net in block.getNets()}
+if missing:
+    sys.exit("eco: listed nets missing from the layout: %s" % sorted(missing)[:10])
+odb.write_db(db, build + "/eco_held.odb")
+print("eco: %d nets held as %d obstruction shapes, %d nets to route" % (held, shapes, len(routed)))
