@@ -3,9 +3,9 @@
 # cases are a patched copy (flow/eco_source.mk), and its database, views
 # and sign-off live in their own folder inside the build.
 
-.PHONY: eco eco-synth eco-views eco-views-commit eco-picture signoff-eco signoff-eco-run
+.PHONY: eco-layout eco-synth eco-views eco-views-commit eco-picture signoff-eco signoff-eco-run
 
-eco: $(ECO_BUILD)/8_final.odb
+eco-layout: $(ECO_BUILD)/8_final.odb
 eco-synth: $(ECO_BUILD)/1_synth.v
 
 # synthesis of the patched RTL, the reference of the equivalence check
@@ -32,7 +32,7 @@ $(ECO_BUILD)/eco_placed.odb: $(ECO_BUILD)/eco_placed.odb.sha256
 	openroad -exit -no_splash -no_init -threads $(THREADS) -log $(ECO_BUILD)/logs/eco_amplitude.log flow/eco_amplitude.tcl
 
 $(ECO_BUILD)/8_final.odb.sha256: $(ECO_BUILD)/eco_placed.odb FORCE
-	$(call hash,$(eco_route_scripts) constraints/func.sdc $(addprefix $(ECO_BUILD)/,eco_placed.odb eco_placed.def eco_nets.txt),$(eco_route_scripts),openroad -version)
+	$(call hash,$(eco_route_scripts) constraints/func.sdc $(addprefix $(ECO_BUILD)/,eco_placed.odb eco_placed.def eco_nets.txt reports/eco/cells.rpt),$(eco_route_scripts),openroad -version)
 
 $(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/8_final.odb.sha256
 	openroad -python -exit -no_splash -no_init flow/eco_hold_wires.py > $(ECO_BUILD)/logs/eco_hold_wires.log 2>&1 \

@@ -77,8 +77,16 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
 }
 close $out
 
+proc count_lines {file} {
+    set in [open $file]
+    set text [string trim [read $in]]
+    close $in
+    return [expr {$text eq "" ? 0 : [llength [split $text "\n"]]}]
+}
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 set out [open $reports/summary.rpt a]
+puts $out "nets routed [expr {[count_lines $build/eco_nets.txt] + [count_lines $reports/displaced.rpt]}],\
+    of which [count_lines $reports/displaced.rpt] displaced from new pins"
 puts $out "antenna violations $antennas"
 close $out
 puts [read [open $reports/summary.rpt]]

@@ -2,7 +2,12 @@ r11: release 1.0 from a clean checkout
 ======================================
 
 ``make signoff RECORD=1 BUILD=<empty folder>`` ran in a fresh checkout of
-commit fc0c04d, at the default of 8 threads. The flow ran from 23:33 to
+commit fc0c04d, at the default of 8 threads. BUILD named the folder by its
+absolute path. With the default BUILD, a relative path or a link, the steps
+check-antenna and check-antenna-fault could not write their reports, because
+KLayout takes a relative report path from the folder of the input GDS, so
+``make signoff`` ended with 15 passed and 2 failed on such a build. Release
+1.1 gives KLayout absolute paths (run r13 used the default BUILD). The flow ran from 23:33 to
 00:14 to 8_final, and the views took four minutes; sign-off and the
 project's own checks ended at 01:02.
 

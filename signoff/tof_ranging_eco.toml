@@ -52,7 +52,10 @@ except = ["u_registers.amplitude_min*", "clkbuf_eco_*"]
 reason = "the sixteen AMPLITUDE_MIN flops are new clk sinks, hung on leaf nets with room or on the ECO's own leaf buffers"
 
 # The ECO's own targets, from the patch's list of cells and nets and the
-# buffers planned beside it (runs/r12_eco.rst).
+# buffers planned beside it, derived in runs/r12_eco.rst: 193 cells (147 of
+# logic, 44 taps, 2 clock leaf buffers) and 306 nets at most, with up to 10
+# repair or hold buffers and 5 antenna diodes, each adding one net and
+# changing another.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -60,6 +63,14 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 208
+
+[[goal]]
+figure = "nets_rerouted"
+max = 336
 
 # views of release 1.1
 [[rebuilt]]

@@ -42,7 +42,9 @@ Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C.
 **Release 1.0** is the layout of run r10, rebuilt byte for byte from a clean
 checkout by the release run r11 (commit fc0c04d): `make signoff RECORD=1`
 gave **SIGNOFF PASS** (31 passed) and the project's own checks passed 17 of
-17, and `signoff run --release` on the release commit 544e735 gave
+17 with BUILD given as an absolute path (with the default BUILD, a relative
+path or a link, check-antenna and check-antenna-fault could not write their
+reports until release 1.1 gave KLayout absolute paths), and `signoff run --release` on the release commit 544e735 gave
 **SIGNOFF PASS** with nothing open (runs/r11_release.rst). The release note, with the exit criteria and what
 stays open, is runs/release_1.0.rst; the known risks of the requirements on
 this layout are in runs/risks.rst.
@@ -73,7 +75,7 @@ SIGNOFF PASS counts.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: function checks with coverage and mutants, the flow through placement, the early sign-off and the floorplan check; its last line counts the steps that passed and failed |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `$(BUILD)` (default build/) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one stage each of release 1.0, into `$(BUILD)` (default build/) |
 | `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, the stand-alone SDC of each mode, the scan description and the checksums of them all in `$(BUILD)/views` |
 | `make views-commit` | copies the text views and the checksums into views/, where sign-off's rebuilt check holds them to each build (the GDS, netlist and SPEF are not committed) |
 | `make integration-tables`, `risk-figures` | the pin, timing, strap and scan tables of the integration notes (doc/integration_tables.rst), and runs/risk_figures.rpt |
