@@ -9,6 +9,45 @@ document gives what the SoC can rely on at the macro's boundary and what it
 must provide. The behaviour at the ports is defined in the interface
 specification.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register AMPLITUDE_MIN, a floor on the peak amplitude
+of a result, as a change to release 1.0's routed layout. The outline, the
+pins, the supply straps and the placement of every release 1.0 cell are
+unchanged. The SoC sees these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ID (0x00)
+     - 0x5446_0301
+     - 0x5446_0302 (revision 2)
+   * - Word address 0x09
+     - Reads 0, writes ignored
+     - AMPLITUDE_MIN, reads 0xFFFF_8000 after reset, refused while BUSY
+   * - ``res_in_range``
+     - Delay within RANGE_MIN and RANGE_MAX
+     - Also ``res_amplitude`` at or above AMPLITUDE_MIN
+   * - Scan chain 4
+     - 832 flops
+     - 848 flops, so a full shift takes 848 clk cycles in place of 832
+   * - Views
+     - views/, late Liberty views only
+     - views/1.1/, with early Liberty views for hold
+   * - Port timing
+     - Tables of release 1.0
+     - The tables below, regenerated from the release 1.1 views
+
+The register and its rules are defined in the interface specification,
+section Changes from release 1.0. Both releases build from the same
+checkout: ``make signoff`` gives release 1.0 and ``make signoff-eco``
+release 1.1.
+
 Views
 -----
 

@@ -47,7 +47,8 @@ extract_corners final {slow 1.12 typ 1.0 fast 0.88}
 set ::clock_tree_built 1
 read_sdc [file dirname $flow]/constraints/func.sdc
 set_propagated_clock [all_clocks]
-corner_summary $reports/summary.rpt "release 1.1, extracted"
+file delete $reports/final.rpt
+corner_summary $reports/final.rpt "release 1.1, extracted"
 report_corner_paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
@@ -84,12 +85,12 @@ proc count_lines {file} {
     return [expr {$text eq "" ? 0 : [llength [split $text "\n"]]}]
 }
 set antennas [check_antennas -report_file $reports/antenna.rpt]
-set out [open $reports/summary.rpt a]
+set out [open $reports/final.rpt a]
 puts $out "nets routed [expr {[count_lines $build/eco_nets.txt] + [count_lines $reports/displaced.rpt]}],\
     of which [count_lines $reports/displaced.rpt] displaced from new pins"
 puts $out "antenna violations $antennas"
 close $out
-puts [read [open $reports/summary.rpt]]
+puts [read [open $reports/final.rpt]]
 if {$antennas > 0} {
     error "eco: $antennas antenna violations"
 }

@@ -53,9 +53,9 @@ reason = "the sixteen AMPLITUDE_MIN flops are new clk sinks, hung on leaf nets w
 
 # The ECO's own targets, from the patch's list of cells and nets and the
 # buffers planned beside it, derived in runs/r12_eco.rst: 193 cells (147 of
-# logic, 44 taps, 2 clock leaf buffers) and 306 nets at most, with up to 10
-# repair or hold buffers and 5 antenna diodes, each adding one net and
-# changing another.
+# logic, 44 taps, 2 clock leaf buffers), 306 nets of the patch at most, 121
+# nets displaced from the new cells' pins, and up to 10 repair or hold
+# buffers and 5 antenna diodes, each adding one net and changing another.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -70,7 +70,7 @@ max = 208
 
 [[goal]]
 figure = "nets_rerouted"
-max = 336
+max = 457
 
 # views of release 1.1
 [[rebuilt]]
