@@ -481,7 +481,70 @@ Test
 ----
 
 Full scan with eight chains: seven on clk and one on cfg_clk, no chain
-mixing domains. Every flop is a scan flop. ``scan_mode`` opens every clock
+mixing domains. Every flop is a scan flop. In release 1.0 chains 0 to 5
+hold 832 flops, chain 6 holds 830 and chain 7 holds 83. Release 1.1 adds
+the sixteen AMPLITUDE_MIN flops to chain 4, the clk chain that passes the
+register file, which then holds 848, so a full shift takes 848 clk cycles
+in place of 832. ``scan_mode`` opens every clock
 gate through its test enable, bypasses the three reset synchronizers and
 holds the SRAM enables low. The SRAMs are not tested through scan and their BIST
 inputs are tied off.
+
+Release 1.1 as an ECO
+---------------------
+
+Release 1.1 is made on release 1.0's final database, which make rebuilds
+with the frozen scripts, so that release 1.0 stays buildable byte for byte.
+The netlist change is written by hand in flow/eco_amplitude.tcl and adds
+cells only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Part
+     - Cells
+     - Function
+   * - AMPLITUDE_MIN
+     - 36
+     - Sixteen scan flops with their load multiplexers, bit 15 held
+       inverted since it resets to 1, and the inverters of the sign copies
+   * - Decode, write and refusal
+     - 17
+     - Address 0x09 and 0x00, the write while not busy, the refusal while
+       busy, with buffers for the multiplexer selects and read terms
+   * - Read terms
+     - 34
+     - One gate before the D pin of each held_rdata bit, which ORs in the
+       floor at 0x09 and sets the ID's revision bits at 0x00
+   * - Amplitude compare
+     - 59
+     - Less-than and equal per bit, a four-level tree, and the gate before
+       hold_in_range's D pin
+   * - Refusal flag
+     - 1
+     - The gate before refused_flag's D pin
+   * - Taps
+     - 44
+     - One buffer beside the driver of each existing net that the patch
+       reads, so that no existing wire grows longer
+   * - Clock leaves
+     - 2
+     - One leaf buffer for eight new flops each, on the upper nets of the
+       register tree nearest to them
+
+That is 193 cells and, with their nets, at most 306 nets whose pins change.
+The leaf nets near the register file that still have room clock the start
+of its worst paths, which more load would move later, so the new flops get
+leaf buffers of their own. Each new flop joins the nearest branch of the
+compute reset and of the scan enable with room under the fanout limit of 8.
+The new cells are placed with every existing cell locked.
+
+The detailed router reroutes every net near a violation that it repairs,
+so the ECO's nets are routed in a session of their own in which every
+other wire is an obstruction, and the routes are spliced back into the
+placed layout. A net whose Metal2 crosses a signal pin of a new cell would
+block the via down to it, so such a net is routed again with the patch.
+The synthesis of the patched RTL is the reference of the equivalence
+check, and the ECO's sign-off configuration holds the layout to release
+1.0's for ports, pins, outline, placement and the clock tree.

@@ -44,7 +44,7 @@ patches = {}
 with open(build + "/eco_placed.def") as layout:
     text = layout.read()
 nets_section = text[text.index("\nNETS "):text.index("\nEND NETS")]
-for entry in nets_section.split("\n- ")[1:]:
+for entry in re.split(r"\n\s*- ", nets_section)[1:]:
     name = entry.split()[0]
     for layer, x, y, x1, y1, x2, y2 in patch.findall(entry):
         x, y = int(x), int(y)
@@ -108,6 +108,8 @@ with open(build + "/reports/eco/displaced.rpt", "w") as out:
     for name in sorted(displaced):
         out.write(name + "\n")
 
+if not patches:
+    sys.exit("eco: no patch (RECT) read from %s/eco_placed.def" % build)
 missing = routed - {net.getName().replace("\\", "") for net in block.getNets()}
 if missing:
     sys.exit("eco: listed nets missing from the layout: %s" % sorted(missing)[:10])

@@ -82,9 +82,11 @@ SIGNOFF PASS counts.
 | `make signoff` | rebuilds to GDS and views, runs `signoff run` and the project's own checks; `RECORD=1` records the run in runs/signoff.csv, `SIGNOFF_JOBS` sets sign-off's cores |
 | `make check-function`, `check-early` | `signoff run --only lock,design,bench,coverage,mutants`, and `--early` on the placed database |
 | `make eco-source`, `check-function-eco` | the release 1.1 sources (the frozen RTL, testbench, model and cases with the patches of eco/) in `$(BUILD)/eco/src` with their design file, and the same function checks on them with signoff/tof_ranging_eco.toml |
+| `make eco-layout`, `eco-synth`, `eco-views`, `eco-views-commit`, `eco-picture` | release 1.1 in `$(BUILD)/eco`: the ECO on release 1.0's final database (flow/eco_amplitude.tcl, then the patch's nets routed around the held wires and spliced back), the synthesis of the patched RTL, its views with the early Liberty views, their copy into views/1.1/, and pictures with the ECO's cells highlighted |
+| `make signoff-eco` | rebuilds release 1.0 where needed, applies the ECO, and runs `signoff run` with signoff/tof_ranging_eco.toml and the project's own checks on the ECO's layout (`RECORD=1` and `SIGNOFF_JOBS` as for `make signoff`) |
 | `make check-floorplan`, `check-floorplan-faults` | the floorplan and scan check, and its planted faults |
 | `make check-scan`, `check-xprop`, `check-tm2`, `check-antenna`, `check-loop` | scan flush through every chain, four-state reset simulation, TopMetal2 spacing, the stricter antenna deck on the GDS, accumulate loop report (the TopMetal2 and antenna checks each have a `-fault` target that must catch a planted fault) |
-| `make check-sdc`, `check-liberty`, `check-scan-description`, `check-reset-proof` | the hand-off SDC in plain OpenSTA against the flow's slack, the Liberty views against timing on the layout at each corner, the scan description against the traced chains, and the equivalence proof of the two reset mutants; each has a `-fault` target that must fail |
+| `make check-sdc`, `check-liberty`, `check-scan-description`, `check-reset-proof` | the hand-off SDC in plain OpenSTA against the flow's slack, the Liberty views against timing on the layout at each corner (with `EARLY_VIEWS=1` also the early views against the early analysis, and `check-liberty-early-fault`), the scan description against the traced chains, and the equivalence proof of the two reset mutants; each has a `-fault` target that must fail |
 
 `THREADS` (default 8) sets the thread count of every tool, and a stage is
 redone when the content of its inputs changes, the thread count included.
