@@ -44,7 +44,7 @@ $(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/8_final.odb.sha256
 # views and sign-off of release 1.1, with the rules of release 1.0 run on
 # the ECO's folder
 eco_make = $(MAKE) --no-print-directory -f flow/handoff.mk BUILD=$(ECO_BUILD) EARLY_VIEWS=1 \
-	SCAN_CHAINS=$(ECO_BUILD)/scan_chains.rpt RTL_DIR=$(ECO_SRC)/rtl VIEWS_DIR=views/1.1 \
+	SCAN_CHAINS=$(ECO_BUILD)/scan_chains.rpt RTL_DIR=$(ECO_SRC)/rtl XPROP_ARGS=+id=54460302 VIEWS_DIR=views/1.1 \
 	LOOP_REPORT=runs/accumulate_loop_1.1.rpt SIGNOFF_CONFIG=signoff/tof_ranging_eco.toml SIGNOFF_BUILD=$(BUILD)
 
 eco-views: $(ECO_BUILD)/8_final.odb

@@ -13,6 +13,7 @@ SIGNOFF_CONFIG ?= signoff/tof_ranging.toml
 SIGNOFF_BUILD ?= $(BUILD)
 SCAN_CHAINS ?= $(BUILD)/reports/4_place/scan_chains.rpt
 RTL_DIR ?= rtl
+XPROP_ARGS ?=
 VIEWS_DIR ?= views
 LOOP_REPORT ?= runs/accumulate_loop.rpt
 export SCAN_CHAINS LOOP_REPORT
@@ -119,7 +120,7 @@ check-xprop:
 	@mkdir -p $(checks)/xprop
 	iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o $(checks)/xprop/xprop.vvp \
 		tests/xprop/xprop_tb.v $(sort $(wildcard $(RTL_DIR)/*.v)) tests/scan/sg13g2_slgcp_1.v $(sram_models)
-	vvp -n $(checks)/xprop/xprop.vvp | tee $(checks)/xprop/xprop.log
+	vvp -n $(checks)/xprop/xprop.vvp $(XPROP_ARGS) | tee $(checks)/xprop/xprop.log
 	grep -q "^XPROP PASS" $(checks)/xprop/xprop.log
 
 # TopMetal2 spacing (TM2.bR) on the GDS, and once on a layout that breaks it

@@ -21,6 +21,7 @@ module xprop_tb;
     wire        reg_ack;
     wire [31:0] reg_rdata;
     wire [7:0]  scan_out;
+    reg  [31:0] expected_id;
 
     // Idle request fields and the scan inputs stay unknown, as the interface
     // allows, so that none of them can reach a control output unseen.
@@ -162,8 +163,11 @@ module xprop_tb;
         cfg_rst_n = 1'b1;
         repeat (4) @(posedge cfg_clk);
 
+        // release 1.1 passes +id=54460302
+        if (!$value$plusargs("id=%h", expected_id))
+            expected_id = 32'h5446_0301;
         access(1'b0, 8'h00, 32'd0, data);
-        if (data !== 32'h5446_0301)
+        if (data !== expected_id)
             fail("ID reads wrong");
         access(1'b1, 8'h03, 32'd0, data);
         access(1'b1, 8'h01, 32'd1, data);
