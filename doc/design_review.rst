@@ -223,7 +223,7 @@ written (E1 to E5). The bench runs named here are those of the patched copy.
        cones, one gate in front of the D pin of each changed register, and
        equivalence against the synthesis of the patched RTL.
      - sign-off's frozen, equiv and goals checks of release 1.1 (runs r12
-       and r13)
+       and r14)
    * - E2
      - The released scan description step compares each traced chain with
        the placement stage's chain report, so it stops on a chain 16 flops
@@ -232,7 +232,7 @@ written (E1 to E5). The bench runs named here are those of the patched copy.
      - The ECO stage writes its own chain report, release 1.1 has its own
        views and configuration, and the plan gives the longer chain and shift.
      - scan flush, scan description check and its planted fault on the ECO
-       layout (run r13)
+       layout (run r14)
    * - E3
      - One new leaf buffer cannot carry sixteen flops, and the new flops also
        load the compute reset, scan enable and data nets, each already
@@ -243,7 +243,7 @@ written (E1 to E5). The bench runs named here are those of the patched copy.
        the drivers of existing nets, fanout repair on every touched net, and
        the new clock buffers listed under the frozen clock tree's exceptions.
      - sign-off's electrical and frozen checks, and the new sinks' insertion
-       against the mean at slow and fast (run r13)
+       against the mean at slow and fast (run r14)
    * - E4
      - The plan said that after reset the block behaves as release 1.0 except
        the ID. A read of 0x09 returned 0 in 1.0 and returns 0xFFFF_8000 in

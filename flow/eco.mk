@@ -3,7 +3,7 @@
 # cases are a patched copy (flow/eco_source.mk), and its database, views
 # and sign-off live in their own folder inside the build.
 
-.PHONY: eco-layout eco-synth eco-views eco-views-commit eco-picture signoff-eco signoff-eco-run
+.PHONY: eco-layout eco-synth eco-views eco-views-commit eco-picture eco-integration-tables signoff-eco signoff-eco-run
 
 eco-layout: $(ECO_BUILD)/8_final.odb
 eco-synth: $(ECO_BUILD)/1_synth.v
@@ -20,12 +20,12 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.v.sha256
 # The patch is placed on release 1.0's database, its nets are routed in a
 # session that holds every other wire as an obstruction, and the routed nets
 # are spliced back into the placed layout.
-eco_inputs := $(BUILD)/final.odb $(foreach corner,slow typ fast,$(BUILD)/final_$(corner).spef) \
+eco_release_inputs := $(BUILD)/final.odb $(foreach corner,slow typ fast,$(BUILD)/final_$(corner).spef) \
 	$(BUILD)/reports/4_place/scan_chains.rpt
 eco_route_scripts := flow/eco_hold_wires.py flow/eco_route.tcl flow/eco_splice.py $(call scripts_of,eco_final)
 
 $(ECO_BUILD)/eco_placed.odb.sha256: $(BUILD)/8_final.odb FORCE
-	$(call hash,$(call scripts_of,eco_amplitude) constraints/func.sdc $(eco_inputs),$(call scripts_of,eco_amplitude),openroad -version)
+	$(call hash,$(call scripts_of,eco_amplitude) constraints/func.sdc $(eco_release_inputs),$(call scripts_of,eco_amplitude),openroad -version)
 
 $(ECO_BUILD)/eco_placed.odb: $(ECO_BUILD)/eco_placed.odb.sha256
 	@mkdir -p $(ECO_BUILD)/logs
@@ -62,3 +62,8 @@ signoff-eco-run: $(ECO_BUILD)/8_final.odb $(ECO_BUILD)/1_synth.v
 # pictures of release 1.1 with the ECO's cells highlighted, for runs/
 eco-picture: $(ECO_BUILD)/8_final.odb
 	openroad -exit -no_splash -no_init -log $(ECO_BUILD)/logs/eco_picture.log flow/eco_picture.tcl
+
+# the integration notes' tables from release 1.1's views
+eco-integration-tables: $(ECO_BUILD)/8_final.odb
+	$(eco_make) views
+	python3 flow/integration_tables.py $(ECO_BUILD) $(INTEGRATION_TABLES)

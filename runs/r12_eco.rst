@@ -1,8 +1,8 @@
 r12: the amplitude floor as an ECO, development runs
 ====================================================
 
-The ECO stage ran five times on a copy of run r11's build folder (release
-1.0, byte for byte as committed), at 8 threads, before the release run r13.
+The ECO stage ran six times on a copy of run r11's build folder (release
+1.0, byte for byte as committed), at 8 threads, before the release run r14.
 Each run took the patched netlist from the same hand-written patch
 (flow/eco_amplitude.tcl) and changed how it was hooked up and routed. Slack
 is from the flow's extraction. Sign-off's own slack check read +0.109 ns on
@@ -55,6 +55,12 @@ r12c before its nets were renamed, where the flow read +0.109 ns.
      - +0.040
      - 193
      - 415
+   * - r12f
+     - as r12e, with the router's patches among the held shapes
+     - +0.039
+     - +0.040
+     - 193
+     - 415
 
 Causes and fixes
 ----------------
@@ -98,6 +104,26 @@ load grew by 2 to 7 fF (``_62652_``, ``_52586_``, ``_61362_``). A double
 spacing rule on the patch's nets, to lower that coupling, left 1,561
 violations after three iterations around the held wires and was dropped.
 
+r12e's full sign-off run failed routing, DRC and LVS on 4 shorts and 25
+spacing faults between the patch's nets and held nets, such as
+``_24952_`` and ``eco_net_amplitude_min_9_d`` on Metal3 at 1731.845,
+928.620 um. The held shapes had left out the router's patches (RECT), which
+flow/eco_hold_wires.py reads from the DEF, because the DEF was split at
+entries without their indent. r12f holds them (1,410,923 shapes). Sign-off's routing
+check, run alone, passed on the same stage run at 4 threads, which gave
+the same slack. Its slack at slow is 0.029
+ns lower than r12e's, on the same path (``u_cfg_port.ack_level_reg`` to
+``u_registers.dropped_count[4]_reg``), since the new routes keep clear of
+more shapes. The r12f run wrote the views committed in views/1.1/.
+
+The same r12e run also failed the project's check-xprop, whose bench
+expected release 1.0's ID. The bench now takes the ID from ``+id``, which
+release 1.1's checks set to 0x5446_0302. Its other own checks passed: scan
+flush, TopMetal2 spacing, the antenna deck, the accumulate loop, the
+hand-off SDC, the Liberty views with the early views and their planted
+fault, the scan description and the reset proof, each with its planted
+fault caught.
+
 What failed on the way
 ----------------------
 
@@ -115,7 +141,7 @@ What failed on the way
 Targets of the release run
 --------------------------
 
-Derived from r12e before r13, for the ECO configuration's goals:
+Derived from r12e before r14, for the ECO configuration's goals:
 
 - cells_added at most 208: the patch's 193 cells (147 of logic, 44 taps,
   2 leaf buffers), and up to 10 repair or hold buffers and 5 antenna
