@@ -115,8 +115,9 @@ early views with its early one, and the scan description must name the
 chains traced in the netlist.
 
 The tables of pins, port timing, supply straps and scan chains in this
-document are generated from the delivered views by ``make
-integration-tables``, so they describe the same layout.
+document are generated from the delivered views of release 1.1 by ``make
+eco-integration-tables`` (``make integration-tables`` for release 1.0), so they
+describe the same layout.
 
 Late and early timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

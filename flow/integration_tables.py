@@ -502,7 +502,7 @@ try:
     timing = {corner: port_timing(views / f"tof_ranging_{corner}.lib", load) for corner, _ in corners}
     with open(views / "tof_ranging_scan.json", "rb") as handle:
         scan = json.load(handle)
-    with open(checkout / "signoff" / "tof_ranging.toml", "rb") as handle:
+    with open(checkout / "signoff" / "tof_ranging_layout.toml", "rb") as handle:
         sources = tomllib.load(handle)["power"]["sources"]
 
     pins, pin_count = pin_map(size, lef_pins, problems)

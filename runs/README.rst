@@ -138,6 +138,51 @@ standard-cell area from the placement report, macros excluded.
      - 0
      - 50,273
      - 806,283
+   * - r12a
+     - ECO, new flops on existing leaves (flow extraction)
+     - +0.081
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 50,442
+     -
+   * - r12c
+     - ECO with taps and its own leaf buffers, 512 nets rerouted
+     - +0.114
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 50,466
+     -
+   * - r12f
+     - ECO routed around held wires (flow extraction)
+     - +0.039
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 50,466
+     - 809,270
+   * - r13
+     - release 1.0 with the default BUILD link, SIGNOFF PASS, own checks 17 of 17
+     - +0.239
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 50,273
+     - 806,283
+   * - r14
+     - release 1.1 from a clean checkout, SIGNOFF PASS
+     - +0.039
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 50,466
+     - 809,270
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),
@@ -165,3 +210,10 @@ its exit criteria, and risks.rst the known risks on the release layout
 accumulate_loop.rpt now holds the 20 worst loop paths of r11's layout.
 From r08 on, runs are at 8 threads and the four-lane runs r01 to r07 stay as
 history.
+r12_eco.rst covers the ECO's development runs r12a to r12f, with the targets
+of the release run derived from them, r13_release_1.0_check.rst release 1.0
+with the default build folder, and r14_release_1.1.rst the release run of
+release 1.1, whose note is release_1.1.rst. r14_layout.png and
+r14_patch.png show release 1.1 with the ECO's cells highlighted (``make
+eco-picture``, flow/eco_picture.tcl), over the die and over the patch's
+area. accumulate_loop_1.1.rpt holds r14's 20 worst loop paths.

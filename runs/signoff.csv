@@ -14,3 +14,18 @@ tof_ranging,setup_slack_ns,0.239141
 tof_ranging,synth_cells,42762
 tof_ranging,timed_endpoints,25330
 tof_ranging,wire_length_um,2.59662e+06
+tof_ranging-eco,bench_capture_cycles,4096
+tof_ranging-eco,bench_processing_cycles,417
+tof_ranging-eco,cell_area_um2,809270
+tof_ranging-eco,core_area_um2,2.62725e+06
+tof_ranging-eco,die_area_um2,2.69947e+06
+tof_ranging-eco,excepted_endpoints,3294
+tof_ranging-eco,exceptions,26
+tof_ranging-eco,hold_slack_ns,0.039651
+tof_ranging-eco,max_delays_ns,41.9
+tof_ranging-eco,period_ns,7.3
+tof_ranging-eco,power_mw,101.066
+tof_ranging-eco,setup_slack_ns,0.038575
+tof_ranging-eco,synth_cells,42897
+tof_ranging-eco,timed_endpoints,25410
+tof_ranging-eco,wire_length_um,2.62664e+06

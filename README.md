@@ -49,6 +49,50 @@ reports until release 1.1 gave KLayout absolute paths), and `signoff run --relea
 stays open, is runs/release_1.0.rst; the known risks of the requirements on
 this layout are in runs/risks.rst.
 
+## Release 1.1
+
+Release 1.1 adds AMPLITUDE_MIN, a floor on the peak amplitude below which a
+result is not flagged in range, as a functional ECO on release 1.0's routed
+database, which make rebuilds byte for byte from the frozen scripts. The
+frozen RTL and testbench stay as released, and the RTL, model, bench and
+case changes are patches in eco/ that make applies to a copy in the build
+folder. The ECO adds 193 cells, removes, resizes and moves none, and
+reroutes only the nets of its own list (runs/r12_eco.rst, the layout
+picture runs/r14_patch.png). Both releases build from one checkout:
+`make signoff` gives release 1.0 and `make signoff-eco` release 1.1.
+
+| Target | Limit | Release 1.0 (r10, r13) | Release 1.1 (r14) |
+|---|---|---|---|
+| Processing cycles, 16-shot measurement | at most 424 | 417 | 417 |
+| Bench runs bit-exact against the model | all runs | 8 of 8 and the test-mode bench | 9 of 9 and the test-mode bench |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Setup slack, slow, sign-off timing | at least 0 | +0.239 ns | +0.039 ns |
+| Setup slack, typical and fast | at least 0 | +1.625 ns, +2.273 ns | +1.602 ns, +2.260 ns |
+| Hold slack, fast, sign-off timing | at least 0 | +0.040 ns | +0.040 ns |
+| Equivalence with the synthesis of its RTL | all points | passes | passes (the patched RTL) |
+| Cells added, removed, resized, moved | planned 208, 0, 0, 0 at most | | 193, 0, 0, 0 |
+| Nets rerouted | planned 457 at most | | 414 |
+| New flops' clk insertion, slow and fast | near the mean | | 1.837 to 1.843 ns and 0.690 to 0.695 ns, against means of 1.818 and 0.681 ns (flow extraction) |
+| Placed standard cells | about 50,000 | 50,273 | 50,466 |
+| Power on the workload, typical | | 100.9 mW | 101.1 mW |
+| Static IR drop per rail | at most 3% | 0.32% | 0.32% |
+| DRC, LVS and routing | clean | 0 markers, LVS passes | 0 markers, LVS passes |
+| Sign-off | SIGNOFF PASS | 32 passed (r13) | 32 passed (r14) |
+
+**Release 1.1** was built and signed off by run r14 at commit 7eb2f0f: `make
+signoff-eco` from a clean checkout with an empty build folder, the default
+BUILD as a link, rebuilt release 1.0 byte for byte, applied the ECO in 4.5
+minutes and gave **SIGNOFF PASS** (32 passed), and the project's own checks
+passed 18 of 18 on the ECO's layout. `make signoff` from the same checkout
+gave **SIGNOFF PASS** for release 1.0 with its own checks 17 of 17. The
+release commit that follows adds records and documents, the integration
+tables of release 1.1 and two make fixes that change no built file. The
+record is runs/r14_release_1.1.rst, the release note runs/release_1.1.rst.
+The ECO's setup slack at slow is 0.200 ns below
+release 1.0's, on the register file's worst path, from the tap on the
+access strobe and coupling of the new wires (runs/r12_eco.rst).
+
 RTL freeze: the RTL is frozen at commit f5c9926 with three lanes, the count
 that comes nearest the planned size (report r01 and the review of runs r03
 to r07), and with it the outline: a die of 2,011.68 x 1,341.90 um
