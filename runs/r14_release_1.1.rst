@@ -146,3 +146,23 @@ Not run here
 
 No ATPG or capture test was run, and density was not checked, as in
 release 1.0. Gate-level simulation and equivalence held scan_enable at 0.
+
+Release run
+-----------
+
+``signoff run --release`` ran on r14's build after its checkout moved to the
+release commit 9c30173, which adds records, documents, the integration
+tables of release 1.1 and two make fixes that change no built file. Release
+1.1 gave ``SIGNOFF PASS tof_ranging-eco: 33 passed; not applicable:
+levels``, with rebuilt 11 of 11, faults 4 of 4, goals 7 of 7 and record 17
+of 17 against the rows that r14 wrote to runs/signoff.csv. Since a release
+counts the design's own bench alone, it printed four mutant survivors, the
+same four as release 1.0's release run: the two reset survivors that the
+reset proof covers, and the accumulator clock gate's test pin and an SRAM
+memory enable stuck at 1, which the test-mode bench catches. Release 1.0
+gave ``SIGNOFF PASS tof_ranging: 32 passed; not applicable: frozen,
+levels`` on the same build, with record 17 of 17.
+
+``.ci/run`` passed in a fresh clone of 9c30173 with an empty HOME: ``6
+passed, 0 failed`` in 10 minutes 16 seconds, with the function checks of
+both releases.

@@ -4,7 +4,8 @@ Release 1.1
 Release 1.1 of tof_ranging adds the register AMPLITUDE_MIN, a floor on the
 peak amplitude of a result, to release 1.0 as a functional ECO on its
 routed database. It was built and signed off from a clean checkout by run
-r14 and is handed to chip integration with the views in views/1.1/ and the
+r14, its release commit is 9c30173 (``signoff run --release``: SIGNOFF
+PASS), and it is handed to chip integration with the views in views/1.1/ and the
 integration notes. Release 1.0 stays buildable byte for byte from the same
 checkout, with its views in views/.
 
