@@ -94,3 +94,4 @@ include flow/views.mk
 include flow/doc.mk
 include flow/eco_source.mk
 include flow/eco.mk
+include flow/compact.mk
