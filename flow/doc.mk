@@ -10,7 +10,7 @@ table_views := $(addprefix $(BUILD)/views/tof_ranging,.lef _func.sdc _scan.json 
 # The tables are written on every call, from the views of the build that BUILD
 # names, and are committed with the release that they describe.
 integration-tables: $(table_views)
-	python3 flow/integration_tables.py $(BUILD) $(INTEGRATION_TABLES)
+	python3 flow/integration_tables.py $(BUILD) $(INTEGRATION_TABLES) signoff/tof_ranging_power.toml
 
 # figures of the requirements' known risks on the final layout, for the
 # release record

@@ -66,4 +66,4 @@ eco-picture: $(ECO_BUILD)/8_final.odb
 # the integration notes' tables from release 1.1's views
 eco-integration-tables: $(ECO_BUILD)/8_final.odb
 	$(eco_make) views
-	python3 flow/integration_tables.py $(ECO_BUILD) $(INTEGRATION_TABLES)
+	python3 flow/integration_tables.py $(ECO_BUILD) $(INTEGRATION_TABLES) signoff/tof_ranging_power.toml

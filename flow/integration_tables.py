@@ -5,11 +5,10 @@ import sys
 import tomllib
 from pathlib import Path
 
-if len(sys.argv) != 3:
-    sys.exit("usage: python3 flow/integration_tables.py BUILD OUTPUT")
-build, output = sys.argv[1:3]
+if len(sys.argv) != 4:
+    sys.exit("usage: python3 flow/integration_tables.py BUILD OUTPUT POWER")
+build, output, power = sys.argv[1:4]
 views = Path(build) / "views"
-checkout = Path(__file__).resolve().parent.parent
 corners = [
     ("slow_1p08V_125C", "Slow corner"),
     ("typ_1p20V_25C", "Typical corner"),
@@ -502,7 +501,7 @@ try:
     timing = {corner: port_timing(views / f"tof_ranging_{corner}.lib", load) for corner, _ in corners}
     with open(views / "tof_ranging_scan.json", "rb") as handle:
         scan = json.load(handle)
-    with open(checkout / "signoff" / "tof_ranging_layout.toml", "rb") as handle:
+    with open(power, "rb") as handle:
         sources = tomllib.load(handle)["power"]["sources"]
 
     pins, pin_count = pin_map(size, lef_pins, problems)

@@ -1,4 +1,4 @@
-include = ["signoff/tof_ranging.limits.toml", "signoff/tof_ranging_layout.toml"]
+include = ["signoff/tof_ranging.limits.toml", "signoff/tof_ranging_layout.toml", "signoff/tof_ranging_power.toml"]
 design = "design.json"
 # about 50,000 placed cells with eight SRAMs take several times the default time-outs
 patience = 3

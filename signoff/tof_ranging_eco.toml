@@ -1,4 +1,4 @@
-include = ["signoff/tof_ranging.limits.toml", "signoff/tof_ranging_layout.toml"]
+include = ["signoff/tof_ranging.limits.toml", "signoff/tof_ranging_layout.toml", "signoff/tof_ranging_power.toml"]
 # its own name keeps its figures apart from release 1.0's in runs/signoff.csv
 name = "tof_ranging-eco"
 design = "$build/eco/design.json"
