@@ -95,3 +95,4 @@ include flow/doc.mk
 include flow/eco_source.mk
 include flow/eco.mk
 include flow/compact.mk
+include flow/compact_signoff.mk
