@@ -1,0 +1,25 @@
+# Views and sign-off steps of the compact derivative: those of
+# flow/handoff.mk on its folder, and the SRAM supply band check of its power
+# grid, which release 1.0 and 1.1 do not have.
+include flow/handoff.mk
+
+signoff_steps += check-sram-bands-fault
+
+.PHONY: check-sram-bands-fault
+
+# the power grid with the VDD straps over the array band of one mirrored
+# SRAM removed, which the band check must name and nothing else
+check-sram-bands-fault: $(BUILD)/3_pdn.odb
+	@mkdir -p $(checks)/sram_bands
+	CHECK_IN=$(BUILD)/3_pdn.odb CHECK_ODB=$(checks)/sram_bands/fault.odb \
+		openroad -exit -no_splash -no_init tests/cases/sram_band_fault.tcl > $(checks)/sram_bands/edit.log 2>&1 \
+		|| { tail -5 $(checks)/sram_bands/edit.log; exit 1; }
+	@if CHECK_ODB=$(checks)/sram_bands/fault.odb CHECK_REPORT=$(checks)/sram_bands/fault.rpt \
+		openroad -exit -no_splash -no_init flow/sram_bands_check.tcl > $(checks)/sram_bands/fault.log 2>&1; then \
+		cat $(checks)/sram_bands/fault.log; echo "sram bands: the check passed an array band without a strap"; exit 1; \
+	fi
+	grep "^sram bands: " $(checks)/sram_bands/fault.log
+	@test $$(grep -c "^sram bands: " $(checks)/sram_bands/fault.log) -eq 1 \
+		|| { echo "sram bands: the check named other bands than the one cut"; exit 1; }
+	@grep -q "^sram bands: g_bank\[2\]\.u_target_bank\.u_sram\.u_macro VDDARRAY! .* 32 of 32 stripes$$" \
+		$(checks)/sram_bands/fault.log || { echo "sram bands: the check missed the array band of target bank 2"; exit 1; }
