@@ -9,7 +9,7 @@ compact_power_sources := signoff/tof_ranging_compact_power.toml
 compact_integration_tables := doc/integration_tables_compact.rst
 
 .PHONY: compact-views compact-views-commit signoff-compact signoff-compact-run compact-integration-tables \
-	compact-power-sources check-sram-bands-fault
+	compact-power-sources check-floorplan-compact check-floorplan-compact-faults check-sram-bands-fault
 
 compact-views: $(COMPACT_BUILD)/8_final.odb
 	$(compact_make) views
@@ -33,6 +33,33 @@ compact-power-sources: $(COMPACT_BUILD)/3_pdn.odb
 	@mkdir -p $(COMPACT_BUILD)/logs
 	BUILD=$(COMPACT_BUILD) POWER_SOURCES=$(compact_power_sources) openroad -exit -no_splash -no_init \
 		-log $(COMPACT_BUILD)/logs/power_sources.log flow/power_sources.tcl
+
+# floorplan and scan check
+# The targets are the compact floorplan's: the utilization that its report
+# states and the region settings of flow/compact.mk.
+compact_floorplan_report := $(COMPACT_BUILD)/reports/2_floorplan/floorplan.rpt
+compact_check_env = $(subst COMPACT_,CHECK_,$(compact_floorplan_env)) \
+	CHECK_UTILIZATION=$$(awk '$$1 == "utilization" {print $$2}' $(compact_floorplan_report))
+
+check-floorplan-compact: $(COMPACT_BUILD)/4_place.odb
+	@mkdir -p $(COMPACT_BUILD)/logs
+	env $(compact_check_env) BUILD=$(COMPACT_BUILD) openroad -exit -no_splash -no_init -threads $(THREADS) \
+		-log $(COMPACT_BUILD)/logs/floorplan_check.log flow/floorplan_check.tcl
+
+check-floorplan-compact-faults: $(COMPACT_BUILD)/4_place.odb
+	@mkdir -p $(COMPACT_BUILD)/floorplan_faults
+	@for case in $(floorplan_faults); do \
+		rule=$$(basename $$case .tcl | sed 's/^floorplan_fault_//'); \
+		out=$(COMPACT_BUILD)/floorplan_faults/$$rule; \
+		CHECK_IN=$(COMPACT_BUILD)/4_place.odb CHECK_ODB=$$out.odb \
+			openroad -exit -no_splash -no_init $$case > $$out.edit.log 2>&1 \
+			|| { echo "$$rule: the edit failed, see $$out.edit.log"; exit 1; }; \
+		if env $(compact_check_env) BUILD=$(COMPACT_BUILD) CHECK_ODB=$$out.odb \
+			openroad -exit -no_splash -no_init flow/floorplan_check.tcl > $$out.log 2>&1; then \
+			echo "$$rule: the check passed a faulty design"; exit 1; \
+		fi; \
+		grep "^FAIL $$rule " $$out.log || { echo "$$rule: the check failed on another rule"; exit 1; }; \
+	done
 
 check-sram-bands-fault: $(COMPACT_BUILD)/3_pdn.odb
 	$(compact_make) check-sram-bands-fault

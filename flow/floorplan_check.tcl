@@ -13,6 +13,18 @@ proc result {rule ok message} {
     }
 }
 
+# A target is release 1.0's unless the environment gives another, as the
+# compact derivative's check does.
+proc setting {name default} {
+    if {![info exists ::env($name)]} {
+        return $default
+    }
+    if {![string is double -strict $::env($name)]} {
+        error "floorplan check: $name is not a number: '$::env($name)'"
+    }
+    return [expr {double($::env($name))}]
+}
+
 proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
@@ -99,9 +111,10 @@ result outline [near $ratio 1.5 0.01] [format "die %.2f x %.2f um, ratio %.3f (3
     [um [$die dx]] [um [$die dy]] $ratio]
 
 # utilization
-# The outline is set at 56% before placement. Placement repair may add at
-# most a quarter to the cell area that this outline was sized for.
-set target 56.0
+# The outline is set at the target before placement, 56% in release 1.0.
+# Placement repair may add at most a quarter to the cell area that this
+# outline was sized for.
+set target [setting CHECK_UTILIZATION 56.0]
 set growth 0.25
 set cell_area 0.0
 set macro_area 0.0
@@ -155,10 +168,11 @@ result macro_count [expr {[llength $macros] == 8 && [dict size $srams] == 8}] \
 
 set row_height 3780
 set site_width 480
-set west_strip 80.0
-set street 60.0
-set channel 70.0
-set halo 10.0
+set west_strip [setting CHECK_WEST_STRIP 80.0]
+set street [setting CHECK_STREET 60.0]
+set channel_n_target [setting CHECK_CHANNEL_N 70.0]
+set channel_s_target [setting CHECK_CHANNEL_S 70.0]
+set halo [setting CHECK_HALO 10.0]
 set boxes {}
 foreach {path bank row column orientation facing} $plan {
     if {![dict exists $srams "$path $bank"]} {
@@ -216,7 +230,7 @@ if {[dict size $boxes] == 8} {
         set same_rows [expr {$same_rows && [[dict get $boxes "$row 0"] yMin] == [[dict get $boxes "$row 1"] yMin]}]
     }
     result macro_rows [expr {$same_rows && $north_gap < 3.78 && $south_gap == 0
-        && [near $channel_n $channel 3.78] && [near $channel_s $channel 3.78]}] \
+        && [near $channel_n $channel_n_target 3.78] && [near $channel_s $channel_s_target 3.78]}] \
         [format "core edges %.2f and %.2f um away, channels N %.2f and S %.2f um" \
         $north_gap $south_gap $channel_n $channel_s]
 }
