@@ -72,7 +72,8 @@ check-function:
 
 # The README's test command. Every step runs, and the closing line counts
 # those that passed and failed.
-ci_steps := check-function check-function-eco place check-early check-floorplan check-floorplan-faults
+ci_steps := check-function check-function-eco place check-early check-floorplan check-floorplan-faults \
+	compact-place check-early-compact check-floorplan-compact check-floorplan-compact-faults check-sram-bands-fault
 
 ci:
 	@passed=0; failed=0; \

@@ -9,7 +9,7 @@ compact_power_sources := signoff/tof_ranging_compact_power.toml
 compact_integration_tables := doc/integration_tables_compact.rst
 
 .PHONY: compact-views compact-views-commit signoff-compact signoff-compact-run compact-integration-tables \
-	compact-power-sources check-floorplan-compact check-floorplan-compact-faults check-sram-bands-fault
+	compact-power-sources check-early-compact check-floorplan-compact check-floorplan-compact-faults check-sram-bands-fault
 
 compact-views: $(COMPACT_BUILD)/8_final.odb
 	$(compact_make) views
@@ -33,6 +33,10 @@ compact-power-sources: $(COMPACT_BUILD)/3_pdn.odb
 	@mkdir -p $(COMPACT_BUILD)/logs
 	BUILD=$(COMPACT_BUILD) POWER_SOURCES=$(compact_power_sources) openroad -exit -no_splash -no_init \
 		-log $(COMPACT_BUILD)/logs/power_sources.log flow/power_sources.tcl
+
+check-early-compact: $(COMPACT_BUILD)/4_place.odb eco-source
+	signoff run signoff/tof_ranging_compact.toml -D build=$(BUILD) -j $(THREADS) --early $(COMPACT_BUILD)/4_place.odb \
+		--out $(COMPACT_BUILD)/signoff-early
 
 # floorplan and scan check
 # The targets are the compact floorplan's: the utilization that its report

@@ -120,7 +120,7 @@ SIGNOFF PASS counts.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants, the flow through placement, the early sign-off and the floorplan check; its last line counts the steps that passed and failed |
+| `make ci` | the test command: function checks with coverage and mutants, the flow through placement, the early sign-off and the floorplan check of release 1.0 and of the compact derivative, and the SRAM band fault; its last line counts the steps that passed and failed |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one stage each of release 1.0, into `$(BUILD)` (default build/) |
 | `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, the stand-alone SDC of each mode, the scan description and the checksums of them all in `$(BUILD)/views` |
 | `make views-commit` | copies the text views and the checksums into views/, where sign-off's rebuilt check holds them to each build (the GDS, netlist and SPEF are not committed) |
@@ -131,6 +131,11 @@ SIGNOFF PASS counts.
 | `make eco-layout`, `eco-synth`, `eco-views`, `eco-views-commit`, `eco-picture` | release 1.1 in `$(BUILD)/eco`: the ECO on release 1.0's final database (flow/eco_amplitude.tcl, then the patch's nets routed around the held wires and spliced back), the synthesis of the patched RTL, its views with the early Liberty views, their copy into views/1.1/, and pictures with the ECO's cells highlighted |
 | `make signoff-eco` | rebuilds release 1.0 where needed, applies the ECO, and runs `signoff run` with signoff/tof_ranging_eco.toml and the project's own checks on the ECO's layout (`RECORD=1` and `SIGNOFF_JOBS` as for `make signoff`) |
 | `make check-floorplan`, `check-floorplan-faults` | the floorplan and scan check, and its planted faults |
+| `make compact-views`, `compact-views-commit`, `compact-integration-tables` | the views of the compact layout in `$(BUILD)/compact/views`, with the early Liberty views, their copy into views/compact/, and the integration tables of them in doc/integration_tables_compact.rst |
+| `make signoff-compact`, `signoff-compact-run` | `signoff run` with signoff/tof_ranging_compact.toml and the project's own checks on the compact layout, the SRAM band fault among them, or `signoff run` alone (`RECORD=1` and `SIGNOFF_JOBS` as for `make signoff`) |
+| `make compact-power-sources` | rewrites signoff/tof_ranging_compact_power.toml, the IR feed points on the TopMetal1 straps of the compact power grid, to be committed when the grid changes |
+| `make check-early-compact`, `check-floorplan-compact`, `check-floorplan-compact-faults` | the early sign-off of the compact placement, and the floorplan and scan check with the compact targets (the utilization in the compact floorplan report and the region settings of flow/compact.mk) and its planted faults |
+| `make check-sram-bands-fault` | the SRAM supply band check on a copy of the compact power grid without the VDD straps over the array band of one mirrored macro, which the check must name |
 | `make check-scan`, `check-xprop`, `check-tm2`, `check-antenna`, `check-loop` | scan flush through every chain, four-state reset simulation, TopMetal2 spacing, the stricter antenna deck on the GDS, accumulate loop report (the TopMetal2 and antenna checks each have a `-fault` target that must catch a planted fault) |
 | `make check-sdc`, `check-liberty`, `check-scan-description`, `check-reset-proof` | the hand-off SDC in plain OpenSTA against the flow's slack, the Liberty views against timing on the layout at each corner (with `EARLY_VIEWS=1` also the early views against the early analysis, and `check-liberty-early-fault`), the scan description against the traced chains, and the equivalence proof of the two reset mutants; each has a `-fault` target that must fail |
 
