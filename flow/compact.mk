@@ -20,7 +20,7 @@ compact_script_3_pdn := compact_pdn
 compact_script_5_cts := compact_cts
 compact_script = $(or $(compact_script_$(1)),$(1))
 
-.PHONY: compact compact-synth compact-floorplan compact-pdn compact-place compact-cts compact-route compact-eco
+.PHONY: compact-regions compact compact-synth compact-floorplan compact-pdn compact-place compact-cts compact-route compact-eco
 
 compact: $(COMPACT_BUILD)/final.gds
 compact-synth: $(COMPACT_BUILD)/1_synth.v
@@ -72,3 +72,9 @@ $(COMPACT_BUILD)/final.gds: $(COMPACT_BUILD)/8_final.odb flow/gds.py
 	@mkdir -p $(COMPACT_BUILD)/logs
 	klayout -zz -rd in_def=$(COMPACT_BUILD)/final.def -rd out_gds=$@ -rd top=tof_ranging -r flow/gds.py \
 		> $(COMPACT_BUILD)/logs/gds.log 2>&1 || { tail -5 $(COMPACT_BUILD)/logs/gds.log; exit 1; }
+
+# cell fill of each floorplan region after placement, for the run records
+$(COMPACT_BUILD)/reports/4_place/regions.rpt: $(COMPACT_BUILD)/4_place.odb flow/region_fill.tcl
+	REGION_ODB=$< REGION_REPORT=$@ BUILD=$(COMPACT_BUILD) openroad -exit -no_splash -no_init flow/region_fill.tcl > /dev/null
+
+compact-regions: $(COMPACT_BUILD)/reports/4_place/regions.rpt
