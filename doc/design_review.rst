@@ -259,3 +259,69 @@ written (E1 to E5). The bench runs named here are those of the patched copy.
      - minor
      - The specification states that bits 31:16 are ignored, as for WALK.
      - amplitude
+
+Release 1.2
+-----------
+
+The plan of release 1.2, the compact derivative of release 1.1's function in
+a die a tenth smaller, was reviewed once, by reading, against the budgets
+and at mode changes (C1 to C5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A wider Metal5 pitch can leave an SRAM supply band unconnected. The
+       VDD! stripes on Metal4 cover only y 0 to 47.05 um of the macro and
+       the VDDARRAY! stripes only y 53.41 to 136.97 um, so straps every
+       120 um from y = 60 miss the array band of a mirrored row-3 macro.
+     - serious
+     - Over each macro the straps cross every supply band in the macro's
+       own orientation, and the grid stage stops and names a band whose
+       stripes carry no Metal4 to Metal5 via of their net.
+     - the band report of the compact grid, check-sram-bands-fault, and
+       sign-off's grid and ir checks of the compact layout
+   * - C2
+     - The block's drop adds to the SoC's. A block at 2.7% and 0.5% in the
+       SoC's grid above the TopMetal1 pins give 3.2%, and each 1% of supply
+       slows a cell by about 1.7% at the slow corner, more than the
+       coupling margin.
+     - serious
+     - The block keeps its own drop at most 1% on each rail, the setup
+       margin holds the 0.1 ns that 1% costs, and the integration notes
+       state the figure.
+     - sign-off's IR figure of the compact layout against 1%, beside
+       release 1.0's 0.32%
+   * - C3
+     - Release 1.1's ECO checks and release 1.0's floorplan targets would
+       be applied to a layout placed anew, and the scan checks would read
+       the ECO's chain report.
+     - serious
+     - The compact configuration has no frozen table and no ECO goals, and
+       the own checks read the derivative's chain report, outline,
+       utilization and region settings.
+     - check-floorplan-compact and its faults (utilization among them) in
+       CI, and the compact sign-off
+   * - C4
+     - Editing release 1.0's scripts under defaults would move release
+       1.0's layout, and release 1.1's frozen comparison would still pass
+       because both releases moved together.
+     - serious
+     - The released scripts stay byte for byte. The derivative has its own
+       floorplan, grid and tree scripts and uses the others only through
+       the settings that they already read.
+     - make signoff and make signoff-eco in the release run of 1.2, which
+       compare the rebuilt GDS, netlist and SPEF with the released
+       checksums
+   * - C5
+     - "About 1,909 x 1,273 um" is 2,430,157 um2, 632 um2 over the bound.
+     - minor
+     - The die is derived from the bound with each side rounded down to
+       the 0.01 um grid, 1,909.00 x 1,272.66 um (2,429,508 um2).
+     - sign-off's die-area goal

@@ -422,10 +422,10 @@ and register pins. Scan pins are on the south edge.
 Power
 -----
 
-Metal1 rails feed the rows. Metal5 straps run across the rows and over the
-macros, where they meet each SRAM's VDD!, VDDARRAY! and VSS! stripes on
-Metal4. TopMetal1 straps are the block's supply pins, where the SoC grid
-lands. TopMetal2 belongs to the SoC and the block draws nothing on it.
+Metal1 rails feed the rows and join the TopMetal1 straps directly. Metal5
+straps run over the macros only, where they meet each SRAM's VDD!,
+VDDARRAY! and VSS! stripes on Metal4. TopMetal1 straps are the block's
+supply pins, where the SoC grid lands. TopMetal2 belongs to the SoC and the block draws nothing on it.
 Signals route on Metal2 to TopMetal1. The static drop is at most 3% on each
 rail.
 
@@ -548,3 +548,126 @@ block the via down to it, so such a net is routed again with the patch.
 The synthesis of the patched RTL is the reference of the equivalence
 check, and the ECO's sign-off configuration holds the layout to release
 1.0's for ports, pins, outline, placement and the clock tree.
+
+Release 1.2, the compact derivative
+-----------------------------------
+
+Release 1.2 implements release 1.1's function anew from synthesis in a die
+a tenth smaller, for a cost-reduced SoC floorplan. The sources are release
+1.1's (the frozen RTL with the patches of eco/), and the clocks, modes,
+ports, pin sides, corners and limits are unchanged. Releases 1.0 and 1.1
+keep their scripts and rebuild byte for byte from the same checkout. The
+derivative runs release 1.0's stage scripts where the settings that they
+already read are enough (placement, routing, the repair stage and the
+final stage) and has its own scripts for the floorplan, the power grid
+and the clock tree. It builds in its own folder (build/compact) with the
+targets ``make compact`` and ``make signoff-compact``.
+
+Outline
+~~~~~~~
+
+The die-area goal of the compact limits is 2,429,525 um2, 0.9 of release
+1.0's die (2,699,473 um2). The floorplan script reads that goal and sets
+the largest 3:2 die under it, with each side rounded down to the 0.01 um
+grid so that the exact product stays under the bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.0
+     - Release 1.2
+   * - Die
+     - 2,011.68 x 1,341.90 um
+     - 1,909.00 x 1,272.66 um
+   * - Die area
+     - 2,699,473 um2
+     - 2,429,508 um2
+   * - Core
+     - 1,991.52 x 1,319.22 um
+     - 1,888.80 x 1,247.40 um
+   * - Core area
+     - 2,627,253 um2
+     - 2,356,089 um2
+   * - Utilization at the floorplan
+     - 56.0%
+     - 62.5%
+
+The core keeps release 1.0's margins of 21 sites and 3 rows, and its sides
+are whole sites (3,935) and rows (330). Release 1.1's synthesis gives
+0.702 mm2 of cells with scan flops and shared ties, and the macros take
+0.770 mm2, a third of the core. Release 1.0's cells grew by 15% from the
+floorplan to the final layout (hold delay cells, repair buffers and the
+clock tree). The same growth gives about 67% at the final layout, which
+placement and routing reach on Metal2 to TopMetal1 with the macros
+blocking Metal1 to Metal4.
+
+Regions
+~~~~~~~
+
+The data flow and the macro plan are release 1.0's: sample bus and strobe
+on the west edge, result stream and register port on the east edge, scan
+on the south edge, and the eight SRAMs in four rows of two with the same
+orientation rule. Every dimension is derived from the outline by query,
+and the floorplan stops with a message when a region would be too small
+(east region or centre band under 150 um, a channel without four rows
+between its halos). The width that the die loses comes out of the east
+region and the height out of the centre band:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Region
+     - Release 1.0
+     - Release 1.2
+   * - West strip
+     - 80.16 um
+     - 80.16 um
+   * - Street between the macro columns
+     - 60.37 um
+     - 60.37 um
+   * - East region
+     - 445.33 um
+     - 342.61 um
+   * - Channels N and S
+     - 70.93 um
+     - 70.93 um
+   * - Centre band
+     - 626.59 um
+     - 554.77 um
+   * - Halo around each macro
+     - 10 um
+     - 10 um
+
+The region settings were set again from the derivative's own placement and
+congestion map (run r15). The street carries the wires that cross each
+macro row on the layers above the macros and is already the narrowest
+opening, and the channels hold the reference bank logic at about 53% cell
+fill, so neither gives width or height back. Global routing of the
+derivative with release 1.0's settings had no overflow, and the east
+region's worst paths kept 0.39 ns at global route, so release 1.0's values
+stand.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0's script on the compact core: Metal1 rails, and
+TopMetal1 straps 3.6 um wide every 64 um (VSS at 26.08 um from the die
+edge, VDD 32 um further), which are the block's supply pins. Over each
+SRAM, Metal5 straps every 20.16 um cross the macro's VDD!, VDDARRAY! and
+VSS! stripes on Metal4 and join TopMetal1. The VDD! stripes cover only the
+periphery band (y 0 to 47 um in the macro's view) and the VDDARRAY!
+stripes only the array band (y 53 to 137 um), so a strap that misses a
+band leaves it unconnected. After the grid is built, each supply stripe
+of each SRAM is taken in the macro's placed orientation and must carry a
+Metal4 to Metal5 via of its net. The stage stops and names the band when
+one has none, and reports every band in reports/3_pdn/sram_bands.rpt.
+
+The block's static drop adds to that of the SoC's grid above the TopMetal1
+pins, so the block keeps its own share at most 1% on each rail, a third of
+the 3% budget. At the slow corner a 1% drop costs about 0.1 ns on a
+full-period path, which the setup margin holds. The straps over the cell
+rows keep release 1.0's 64 um pitch, on which the SoC's TopMetal2 grid
+lands, and nothing is drawn on TopMetal2.
