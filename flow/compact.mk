@@ -1,9 +1,7 @@
-# Release 1.2, the compact derivative: release 1.1's function in a die a
-# tenth smaller, implemented anew from synthesis. Its stages read their
-# database from and write it to $(COMPACT_BUILD). A stage that works as in
-# release 1.0 runs release 1.0's script unchanged, with the settings that
-# script already reads; the floorplan, power grid and clock tree have
-# scripts of their own.
+# Release 1.2, the compact derivative, built in its own folder. A stage that
+# works as in release 1.0 runs release 1.0's script unchanged, with the
+# settings that the script already reads. The floorplan, power grid, clock
+# tree and repair stage have scripts of their own.
 
 COMPACT_BUILD := $(BUILD)/compact
 
@@ -18,6 +16,7 @@ compact_stages := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_eco 8_final
 compact_script_2_floorplan := compact_floorplan
 compact_script_3_pdn := compact_pdn
 compact_script_5_cts := compact_cts
+compact_script_7_eco := compact_eco
 compact_script = $(or $(compact_script_$(1)),$(1))
 
 .PHONY: compact-regions compact compact-synth compact-floorplan compact-pdn compact-place compact-cts compact-route compact-eco
