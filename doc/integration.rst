@@ -48,6 +48,78 @@ section Changes from release 1.0. Both releases build from the same
 checkout: ``make signoff`` gives release 1.0 and ``make signoff-eco``
 release 1.1.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function in a die a tenth smaller, for a
+cost-reduced SoC floorplan. The ports, clocks, modes, corners, registers and
+ID (0x5446_0302) are release 1.1's, and so are the pin sides, but the layout
+is new from synthesis. The macro keeps the name ``tof_ranging`` in every
+release, so the SoC must take the views folder that matches its floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Folder
+     - Release
+     - Outline
+   * - views/
+     - 1.0
+     - 2,011.68 x 1,341.90 um
+   * - views/1.1/
+     - 1.1
+     - 2,011.68 x 1,341.90 um, release 1.0's layout with the ECO
+   * - views/compact/
+     - 1.2
+     - 1,909.00 x 1,272.66 um (2,429,508 um2)
+
+For the SoC, release 1.2 differs from release 1.1 in these items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Outline
+     - 2,011.68 x 1,341.90 um
+     - 1,909.00 x 1,272.66 um
+   * - Pin positions
+     - Pin map of release 1.1
+     - The same edges, at new positions, in the pin map of
+       integration_tables_compact.rst
+   * - Supply straps
+     - 31 VDD and 31 VSS full-height TopMetal1 straps
+     - 29 VDD straps from x = 58.08 um and 30 VSS straps from x = 26.08 um
+       over the full height, at the same 64 um pitch and 3.6 um width
+   * - IR feed points
+     - One at y = 670.0 um on each full-height strap
+     - One at y = 635.0 um on each full-height strap
+   * - The block's own static drop
+     - 0.32%
+     - 0.36% on VDD and 0.34% on VSS, against a share of 1% of the 3%
+       budget
+   * - Scan chains
+     - Chains 0 to 6 of 832, 832, 832, 832, 848, 832 and 830 flops
+     - Chains 0 to 6 of 834 flops each, chain 7 of 83 as before
+   * - Shift length
+     - 848 clk cycles
+     - 834 clk cycles
+   * - Port timing
+     - Tables of release 1.1
+     - Tables of integration_tables_compact.rst, from the release 1.2 views
+
+The TopMetal1 straps keep release 1.0's pitch, so an SoC grid on TopMetal2
+that lands on every strap of release 1.0 lands on every strap of release
+1.2 once moved with the outline. The block's drop adds to that of the SoC's
+grid above the straps, and the SoC's IR budget for the block's supply must
+hold both. The tables of pins, port timing, supply straps and scan chains
+of release 1.2 are generated from views/compact by ``make
+compact-integration-tables``. Release 1.2 builds from the same checkout as
+the other two: ``make signoff-compact`` builds and signs it off.
+
 Views
 -----
 

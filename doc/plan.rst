@@ -671,3 +671,45 @@ the 3% budget. At the slow corner a 1% drop costs about 0.1 ns on a
 full-period path, which the setup margin holds. The straps over the cell
 rows keep release 1.0's 64 um pitch, on which the SoC's TopMetal2 grid
 lands, and nothing is drawn on TopMetal2.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.0's tree missed the skew aim because the tree builder hangs the
+49 clock gates behind its own delay buffers, where every gated branch came
+out 0.3 to 0.4 ns late, and its balancing could move a branch only to an
+upper net that still had room under the fanout limit of 8. The walk
+table's 32 gates used that room up. The derivative's tree keeps the
+builder's free-running tree and gives the gates a feed of their own from
+an entry buffer at the ``clk`` port, with a buffer every 400 um and at
+most 8 loads on a net, so that every gated branch starts early. Each
+branch is then padded with buffers of about 0.1 ns into the span of the
+free-running tree, and only a branch that is still late is hung higher, on
+a feed net that has room by construction. The arrivals are measured as
+sign-off measures them, midway between early and late. The SRAM clocks
+keep release 1.0's lead of about 0.75 ns.
+
+The aims are those of release 1.0: a register skew of at most 0.365 ns and
+a mean insertion below 2 ns at the slow corner, with no clock net over 8
+loads.
+
+Repair and test
+~~~~~~~~~~~~~~~
+
+A net that the router takes round a macro row can come out several times
+longer than placement estimated, and repair_design judges a net by its
+placed length. The derivative's repair stage therefore runs release 1.0's
+repair and then puts a buffer beside the driver of each net that is still
+over a slew or load limit on the extracted wires.
+
+The SRAM's view carries no antenna values, and the gates behind its input
+pins are small, so about 30 um of Metal2 and Metal3 on a pin reaches the
+ratio of 200 once the driver's diffusion is not counted. The router's own
+check credits that diffusion and passes such wires. The repair stage
+therefore streams its layout, runs the kit's antenna deck made stricter in
+that way (the deck of the project's antenna check), and gives each net of
+a flagged gate a diode beside the pin before the final stage.
+
+Scan is stitched again from the derivative's placement, so its chains are
+its own: chains 0 to 6 hold 834 flops each and chain 7 holds 83, and a
+full shift takes 834 clk cycles.

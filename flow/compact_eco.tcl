@@ -189,9 +189,125 @@ if {[dict size $touched] > 0} {
 }
 
 # fill
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+filler_placement $fillers
 global_connect
 check_placement -verbose
+
+# antennas on the layout
+# The SRAM's view carries no antenna values and its input gates are tiny,
+# so the router's check passes wires that the kit's deck flags in the GDS
+# once the driver's diffusion is not counted (the deck of check-antenna).
+# The deck is run on this stage's layout, and each net of a flagged gate
+# gets a diode beside the pin, outside the macro's halo.
+set antenna_dir $build/reports/7_eco/antenna
+file mkdir $antenna_dir
+write_def $antenna_dir/layout.def
+exec klayout -zz -rd in_def=$antenna_dir/layout.def -rd out_gds=$antenna_dir/layout.gds -rd top=tof_ranging \
+    -r $flow/gds.py > $antenna_dir/gds.log 2>@1
+set decks $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+set deck [read [open $decks/antenna.drc]]
+set edits [list {area(d) > 0.16 ? 1 : 0} 0 "{ var =>" "{ \"d\" => diode, var =>"]
+set deck [string map $edits $deck]
+set count [regsub -all {area\(#\{var\}\)} $deck {area(d) > 0.16 ? 0 : &} deck]
+set count [expr {$count + [regsub -line {^ *script_dir = .*$} $deck "script_dir = '$decks'" deck]}]
+if {$count != 2 || [string first {area(d) > 0.16 ? 1 : 0} $deck] >= 0} {
+    error "eco: the kit's antenna deck no longer matches the edit"
+}
+set out [open $antenna_dir/strict.drc w]
+puts -nonewline $out $deck
+close $out
+exec klayout -b -r $antenna_dir/strict.drc -rd input=[file normalize $antenna_dir/layout.gds] -rd topcell=tof_ranging \
+    -rd threads=$threads -rd report=[file normalize $antenna_dir/markers.lyrdb] > $antenna_dir/deck.log 2>@1
+set markers [read [open $antenna_dir/markers.lyrdb]]
+if {[string first "Ant." $markers] < 0} {
+    error "eco: $antenna_dir/markers.lyrdb lists no antenna rule"
+}
+
+set flagged [dict create]
+foreach {match points} [regexp -all -inline {<value>polygon: \(([^)]*)\)</value>} $markers] {
+    set xs {}
+    set ys {}
+    foreach point [split $points ";"] {
+        lassign [split $point ","] px py
+        lappend xs $px
+        lappend ys $py
+    }
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 * $dbu)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 * $dbu)}]
+    set owner ""
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set owner $inst
+            break
+        }
+    }
+    if {$owner eq ""} {
+        error "eco: antenna marker at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] lies in no cell"
+    }
+    # An SRAM gate is taken as that of each input pin within 2 um in x.
+    set pins {}
+    foreach iterm [$owner getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {![[$owner getMaster] isBlock] || abs($pin_x - $x) <= 2 * $dbu} {
+            lappend pins $iterm
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "eco: antenna marker at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] in [$owner getName] has no input pin"
+    }
+    foreach iterm $pins {
+        dict set flagged [[$iterm getNet] getName] $iterm
+    }
+}
+
+set diodes 0
+dict for {name iterm} $flagged {
+    set owner [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    if {[[$owner getMaster] isBlock]} {
+        set box [$owner getBBox]
+        set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + int(12 * $dbu) : [$box yMin] - int(16 * $dbu)}]
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $diode] "eco_antenna_$diodes"]
+    [$cell findITerm A] connect [$iterm getNet]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr diodes
+}
+if {$diodes > 0} {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![string match eco_antenna_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    dict for {name iterm} $flagged {
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -congestion_report_file $reports/congestion_antenna.rpt
+    detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -verbose 1
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+}
+set out [open $reports/summary.rpt a]
+puts $out "deck antenna markers [regexp -all {<item>} $markers], nets given a diode $diodes"
+close $out
 write_db $build/7_eco.odb
 
 # timing after the repair

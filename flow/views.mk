@@ -94,9 +94,10 @@ signoff: views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
+# RECORD=1 writes the run's figures to runs/signoff.csv, to be committed, and
+# RELEASE=1 holds the run to the release bars.
 signoff-run: views
-	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(checks)/$(basename $(notdir $(SIGNOFF_CONFIG)))
+	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(checks)/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # scan shift through every chain of the final netlist
 # Cells are simulated from their Liberty functions, which leave out the clock

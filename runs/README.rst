@@ -183,6 +183,24 @@ standard-cell area from the placement report, macros excluded.
      - 0
      - 50,466
      - 809,270
+   * - r15
+     - release 1.2 compact die, release 1.0's tree and repair (scratch sign-off)
+     - +0.062
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 50,579
+     - 811,019
+   * - r16
+     - release 1.2 with its own tree and repair stage
+     - +0.081
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 50,104
+     - 804,249
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),
@@ -217,3 +235,10 @@ release 1.1, whose note is release_1.1.rst. r14_layout.png and
 r14_patch.png show release 1.1 with the ECO's cells highlighted (``make
 eco-picture``, flow/eco_picture.tcl), over the die and over the patch's
 area. accumulate_loop_1.1.rpt holds r14's 20 worst loop paths.
+r15_compact_first.rst covers release 1.2's first pass in the compact die
+with release 1.0's tree (placement, congestion and the scratch sign-off),
+with r15_placement.png and r15_congestion.png from flow/4_place.tcl, and
+r16_compact_clock_tree.rst the derivative's own clock tree and repair
+stage, with r16_final.png its final layout. accumulate_loop_compact.rpt
+holds r16's 20 worst loop paths, and regions are measured by
+flow/region_fill.tcl (``make compact-regions``).

@@ -4,7 +4,7 @@ r16: the derivative's clock tree and repair stage
 Run r16 is the compact derivative with its own clock-tree script
 (flow/compact_cts.tcl) and repair stage (flow/compact_eco.tcl), built by
 ``make compact-views-commit`` at 8 threads on r15's placement, which it
-reused unchanged.
+reused unchanged. The repair stage took three rounds (r16a to r16c below).
 
 Clock tree
 ----------
@@ -87,35 +87,62 @@ fall.
 Repair stage
 ------------
 
-Release 1.0's repair stage left three pins over the slew limit at the slow
-corner, all on one net that the router took round macro row 2 from channel
-N into the centre band (0.20 pF of wire on an sg13g2_a22oi_1)::
+r16a ran release 1.0's repair stage. It left three pins over the slew
+limit at the slow corner, all on one net that the router took round macro
+row 2 from channel N into the centre band (0.20 pF of wire on an
+sg13g2_a22oi_1)::
 
     _60695_/A                               2.51    2.62   -0.11 (VIOLATED)
     _60697_/B                               2.51    2.62   -0.11 (VIOLATED)
     _60694_/Y                               2.51    2.62   -0.11 (VIOLATED)
 
 repair_design reported the violation but judged the net by its placed
-length and left it. Sign-off's electrical check failed on it in a scratch
-sign-off of the same layout. The derivative's repair stage runs release
-1.0's repair and then puts a buffer (sg13g2_buf_8) beside the driver of
-each net that is still over a slew or load limit, here one, before the
-changed nets are routed again. The stage stops when the report of
-violations cannot be read.
+length and left it, and sign-off's electrical check failed on it in a
+scratch sign-off of the same layout. From r16b the derivative's repair
+stage runs release 1.0's repair and then puts a buffer (sg13g2_buf_8)
+beside the driver of each net still over a slew or load limit, here one.
+
+r16b then failed the project's stricter antenna deck (check-antenna), which
+counts a net as unprotected unless a diode joins it, with 18 markers on
+two gates inside the SRAMs: one under the pins A_BIST_MEN and A_MEN of
+target bank 2 (cumulative ratio 216 on Metal1 to Metal3, a shared tie net
+with 17 um of Metal2 and 17 um of Metal3), and one under B_DIN[4] of target
+bank 3 (214 up to TopMetal1), against 200. The SRAM's view has no antenna
+values and its input gates are small, so the router's check, which also
+credits the driver's diffusion, passed both. r16c put a diode on each SRAM
+clock net, on the guess that the long clock wires were flagged, and the
+same 18 markers came back, so that step was taken out again.
+
+From r16d the repair stage streams its own layout, runs the same strict
+deck, and gives each net of a flagged gate a diode beside the pin, outside
+the macro's halo. An SRAM marker is taken as every input pin within 2 um
+of it, so six nets got a diode (the four pins near the first gate and the
+two near the second). The deck adds about 10 minutes to the stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
-   * - Figure (flow extraction)
-     - Release 1.0's repair stage
-     - Derivative's repair stage
-   * - Setup, slow
+   * - Figure
+     - r16a
+     - r16b
+     - r16d
+   * - Setup, slow (flow extraction)
      - +0.081 ns
      - +0.081 ns
-   * - Hold, fast
+     - +0.081 ns
+   * - Hold, fast (flow extraction)
+     - +0.024 ns
      - +0.024 ns
      - +0.024 ns
    * - Pins over the slew limit
      - 3
      - 0
+     - 0
+   * - Strict antenna deck markers
+     - not run
+     - 18
+     - 0
+
+The routed figures above and in the clock table are the flow's. Sign-off of
+r16d is recorded in runs/signoff.csv under tof_ranging_compact.

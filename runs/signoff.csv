@@ -29,3 +29,18 @@ tof_ranging-eco,setup_slack_ns,0.038575
 tof_ranging-eco,synth_cells,42897
 tof_ranging-eco,timed_endpoints,25410
 tof_ranging-eco,wire_length_um,2.62664e+06
+tof_ranging_compact,bench_capture_cycles,4096
+tof_ranging_compact,bench_processing_cycles,417
+tof_ranging_compact,cell_area_um2,804249
+tof_ranging_compact,core_area_um2,2.35609e+06
+tof_ranging_compact,die_area_um2,2.42951e+06
+tof_ranging_compact,excepted_endpoints,3294
+tof_ranging_compact,exceptions,26
+tof_ranging_compact,hold_slack_ns,0.024154
+tof_ranging_compact,max_delays_ns,41.9
+tof_ranging_compact,period_ns,7.3
+tof_ranging_compact,power_mw,99.6364
+tof_ranging_compact,setup_slack_ns,0.080838
+tof_ranging_compact,synth_cells,42897
+tof_ranging_compact,timed_endpoints,25410
+tof_ranging_compact,wire_length_um,2.84626e+06

@@ -95,6 +95,50 @@ The ECO's setup slack at slow is 0.200 ns below
 release 1.0's, on the register file's worst path, from the tap on the
 access strobe and coupling of the new wires (runs/r12_eco.rst).
 
+## Release 1.2
+
+Release 1.2 is release 1.1's function (the frozen RTL and testbench with the
+patches of eco/) implemented anew from synthesis in a die a tenth smaller,
+for a cost-reduced SoC floorplan: 1,909.00 x 1,272.66 um, the largest 3:2
+outline under the goal of 2,429,525 um2 in signoff/tof_ranging_compact.limits.toml.
+The clocks, modes, ports, pin sides, corners and limits are release 1.1's.
+The derivative runs release 1.0's scripts for placement, routing and the
+final stage, and its own for the floorplan, the power grid, the clock tree
+and the repair stage (runs/r15_compact_first.rst, runs/r16_compact_clock_tree.rst).
+Releases 1.0 and 1.1 keep their scripts and rebuild byte for byte from the
+same checkout. `make compact` builds it in `$(BUILD)/compact`, and `make
+signoff-compact` signs it off with signoff/tof_ranging_compact.toml.
+
+| Target | Limit | Release 1.0 (r10, r13) | Release 1.2 (r16) |
+|---|---|---|---|
+| Die | 3:2, at most 2,429,525 um2 for release 1.2 | 2,011.68 x 1,341.90 um, 2,699,473 um2 | 1,909.00 x 1,272.66 um, 2,429,508 um2 |
+| Core | | 1,991.52 x 1,319.22 um | 1,888.80 x 1,247.40 um |
+| Utilization at the floorplan and final | | 56.0%, 60.0% | 62.5%, 66.8% |
+| Standard-cell area, final | | 806,283 um2 | 804,249 um2 |
+| Placed standard cells | about 50,000 | 50,273 | 50,104 |
+| Hold delay cells at the clock tree stage | | 408 | 311 |
+| Overflow at global route | 0 | 0 | 0 |
+| Setup slack and TNS, slow, sign-off timing | at least 0 | +0.239 ns, 0 | +0.081 ns, 0 |
+| Hold slack, fast, sign-off timing | at least 0 | +0.040 ns | +0.024 ns |
+| clk skew, slow | aim 0.365 ns | 0.559 ns, not met | 0.268 ns |
+| clk mean insertion, slow | below 2 ns | 1.706 ns | 1.899 ns |
+| Static IR drop of the block, VDD and VSS | at most 1% for release 1.2 (3% in all) | 0.32% | 0.36%, 0.34% |
+| Power on the workload, typical | | 100.9 mW | 99.6 mW |
+| Processing cycles, 16-shot measurement | at most 424 | 417 | 417 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 28 of 30, 20 of 20 (release 1.1's bench) |
+| DRC, LVS and routing | clean | 0 markers, LVS passes | 0 markers, LVS passes |
+| Sign-off | SIGNOFF PASS | 32 passed (r13) | 31 passed (r16, recorded) |
+
+The release 1.2 column is the sign-off of run r16 at 8 threads, recorded in
+runs/signoff.csv under tof_ranging_compact, and the project's own checks
+passed 21 of 21 on it (among them the stricter antenna deck, the SRAM band
+fault and the feed-point comparison). The tree-stage and global-route
+figures are the flow's. The block's own drop stays under the 1% share that
+the plan gives it, and the integration notes state it. CI runs the
+derivative through placement with its early sign-off, its floorplan check
+with the planted faults and the SRAM band fault, in about 14 minutes in all
+with the rest of the test command.
+
 RTL freeze: the RTL is frozen at commit f5c9926 with three lanes, the count
 that comes nearest the planned size (report r01 and the review of runs r03
 to r07), and with it the outline: a die of 2,011.68 x 1,341.90 um
