@@ -285,8 +285,9 @@ and at mode changes (C1 to C5).
      - Over each macro the straps cross every supply band in the macro's
        own orientation, and the grid stage stops and names a band whose
        stripes carry no Metal4 to Metal5 via of their net.
-     - the band report of the compact grid, check-sram-bands-fault, and
-       sign-off's grid and ir checks of the compact layout
+     - the band report of the compact grid (every band joined),
+       check-sram-bands-fault, and sign-off's grid and ir checks of the
+       compact layout (run r17)
    * - C2
      - The block's drop adds to the SoC's. A block at 2.7% and 0.5% in the
        SoC's grid above the TopMetal1 pins give 3.2%, and each 1% of supply
@@ -296,8 +297,8 @@ and at mode changes (C1 to C5).
      - The block keeps its own drop at most 1% on each rail, the setup
        margin holds the 0.1 ns that 1% costs, and the integration notes
        state the figure.
-     - sign-off's IR figure of the compact layout against 1%, beside
-       release 1.0's 0.32%
+     - sign-off's IR figure of the compact layout, 0.36% on VDD and 0.34%
+       on VSS against 1%, beside release 1.0's 0.32% (run r17)
    * - C3
      - Release 1.1's ECO checks and release 1.0's floorplan targets would
        be applied to a layout placed anew, and the scan checks would read
@@ -307,7 +308,7 @@ and at mode changes (C1 to C5).
        the own checks read the derivative's chain report, outline,
        utilization and region settings.
      - check-floorplan-compact and its faults (utilization among them) in
-       CI, and the compact sign-off
+       CI, and the compact sign-off (run r17)
    * - C4
      - Editing release 1.0's scripts under defaults would move release
        1.0's layout, and release 1.1's frozen comparison would still pass
@@ -316,12 +317,12 @@ and at mode changes (C1 to C5).
      - The released scripts stay byte for byte. The derivative has its own
        floorplan, grid and tree scripts and uses the others only through
        the settings that they already read.
-     - make signoff and make signoff-eco in the release run of 1.2, which
-       compare the rebuilt GDS, netlist and SPEF with the released
+     - make signoff and make signoff-eco in the release run of 1.2 (r17),
+       which compare the rebuilt GDS, netlist and SPEF with the released
        checksums
    * - C5
      - "About 1,909 x 1,273 um" is 2,430,157 um2, 632 um2 over the bound.
      - minor
      - The die is derived from the bound with each side rounded down to
        the 0.01 um grid, 1,909.00 x 1,272.66 um (2,429,508 um2).
-     - sign-off's die-area goal
+     - sign-off's die-area goal (run r17)

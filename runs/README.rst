@@ -201,6 +201,15 @@ standard-cell area from the placement report, macros excluded.
      - 0
      - 50,104
      - 804,249
+   * - r17
+     - release 1.2 from a clean checkout, SIGNOFF PASS under the release bars
+     - +0.081
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 50,104
+     - 804,249
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),
@@ -241,4 +250,5 @@ with r15_placement.png and r15_congestion.png from flow/4_place.tcl, and
 r16_compact_clock_tree.rst the derivative's own clock tree and repair
 stage, with r16_final.png its final layout. accumulate_loop_compact.rpt
 holds r16's 20 worst loop paths, and regions are measured by
-flow/region_fill.tcl (``make compact-regions``).
+flow/region_fill.tcl (``make compact-regions``). r17_release_1.2.rst is
+the release run of all three releases from one checkout.

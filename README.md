@@ -129,11 +129,18 @@ signoff-compact` signs it off with signoff/tof_ranging_compact.toml.
 | DRC, LVS and routing | clean | 0 markers, LVS passes | 0 markers, LVS passes |
 | Sign-off | SIGNOFF PASS | 32 passed (r13) | 31 passed (r16, recorded) |
 
-The release 1.2 column is the sign-off of run r16 at 8 threads, recorded in
-runs/signoff.csv under tof_ranging_compact, and the project's own checks
-passed 21 of 21 on it (among them the stricter antenna deck, the SRAM band
-fault and the feed-point comparison). The tree-stage and global-route
-figures are the flow's. The block's own drop stays under the 1% share that
+**Release 1.2** is the layout of run r16, rebuilt byte for byte by the
+release run r17 from a clean checkout of commit fb1da5e with an empty build
+folder and the default BUILD, a link. There `make signoff-compact RELEASE=1`
+gave **SIGNOFF PASS** under the release bars (32 passed, its figures equal
+to the tof_ranging_compact rows of runs/signoff.csv) and the project's own
+checks passed 21 of 21, among them the stricter antenna deck, the SRAM band
+fault and the feed-point comparison. From the same checkout `make signoff
+RELEASE=1` gave **SIGNOFF PASS** for release 1.0 (32 passed, own checks 17
+of 17) and `make signoff-eco RELEASE=1` for release 1.1 (33 passed, own
+checks 18 of 18), each with its released checksums of GDS, netlist and SPEF
+(runs/r17_release_1.2.rst). The tree-stage and global-route figures are the
+flow's. The block's own drop stays under the 1% share that
 the plan gives it, and the integration notes state it. CI runs the
 derivative through placement with its early sign-off, its floorplan check
 with the planted faults and the SRAM band fault, in about 14 minutes in all
@@ -169,12 +176,13 @@ SIGNOFF PASS counts.
 | `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, the stand-alone SDC of each mode, the scan description and the checksums of them all in `$(BUILD)/views` |
 | `make views-commit` | copies the text views and the checksums into views/, where sign-off's rebuilt check holds them to each build (the GDS, netlist and SPEF are not committed) |
 | `make integration-tables`, `risk-figures` | the pin, timing, strap and scan tables of the integration notes (doc/integration_tables.rst), and runs/risk_figures.rpt |
-| `make signoff` | rebuilds to GDS and views, runs `signoff run` and the project's own checks; `RECORD=1` records the run in runs/signoff.csv, `SIGNOFF_JOBS` sets sign-off's cores |
+| `make signoff` | rebuilds to GDS and views, runs `signoff run` and the project's own checks; `RECORD=1` records the run in runs/signoff.csv, `RELEASE=1` holds it to the release bars (`--release`), `SIGNOFF_JOBS` sets sign-off's cores |
 | `make check-function`, `check-early` | `signoff run --only lock,design,bench,coverage,mutants`, and `--early` on the placed database |
 | `make eco-source`, `check-function-eco` | the release 1.1 sources (the frozen RTL, testbench, model and cases with the patches of eco/) in `$(BUILD)/eco/src` with their design file, and the same function checks on them with signoff/tof_ranging_eco.toml |
 | `make eco-layout`, `eco-synth`, `eco-views`, `eco-views-commit`, `eco-picture` | release 1.1 in `$(BUILD)/eco`: the ECO on release 1.0's final database (flow/eco_amplitude.tcl, then the patch's nets routed around the held wires and spliced back), the synthesis of the patched RTL, its views with the early Liberty views, their copy into views/1.1/, and pictures with the ECO's cells highlighted |
 | `make signoff-eco` | rebuilds release 1.0 where needed, applies the ECO, and runs `signoff run` with signoff/tof_ranging_eco.toml and the project's own checks on the ECO's layout (`RECORD=1` and `SIGNOFF_JOBS` as for `make signoff`) |
 | `make check-floorplan`, `check-floorplan-faults` | the floorplan and scan check, and its planted faults |
+| `make compact`, `compact-place`, `compact-regions` | release 1.2 in `$(BUILD)/compact` to GDS, or through placement, and the cell fill of each floorplan region of its placement |
 | `make compact-views`, `compact-views-commit`, `compact-integration-tables` | the views of the compact layout in `$(BUILD)/compact/views`, with the early Liberty views, their copy into views/compact/, and the integration tables of them in doc/integration_tables_compact.rst |
 | `make signoff-compact`, `signoff-compact-run` | `signoff run` with signoff/tof_ranging_compact.toml and the project's own checks on the compact layout, the SRAM band fault among them, or `signoff run` alone (`RECORD=1` and `SIGNOFF_JOBS` as for `make signoff`) |
 | `make compact-power-sources` | rewrites signoff/tof_ranging_compact_power.toml, the IR feed points on the TopMetal1 straps of the compact power grid, to be committed when the grid changes |
