@@ -127,7 +127,7 @@ signoff-compact` signs it off with signoff/tof_ranging_compact.toml.
 | Processing cycles, 16-shot measurement | at most 424 | 417 | 417 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 28 of 30, 20 of 20 (release 1.1's bench) |
 | DRC, LVS and routing | clean | 0 markers, LVS passes | 0 markers, LVS passes |
-| Sign-off | SIGNOFF PASS | 32 passed (r13) | 31 passed (r16, recorded) |
+| Sign-off | SIGNOFF PASS | 32 passed (r13, r17) | 31 passed (r16, recorded), 32 under the release bars (r17) |
 
 **Release 1.2** is the layout of run r16, rebuilt byte for byte by the
 release run r17 from a clean checkout of commit fb1da5e with an empty build
@@ -143,7 +143,7 @@ checks 18 of 18), each with its released checksums of GDS, netlist and SPEF
 flow's. The block's own drop stays under the 1% share that
 the plan gives it, and the integration notes state it. CI runs the
 derivative through placement with its early sign-off, its floorplan check
-with the planted faults and the SRAM band fault, in about 14 minutes in all
+with the planted faults and the SRAM band fault, in 14 to 16 minutes in all
 with the rest of the test command.
 
 RTL freeze: the RTL is frozen at commit f5c9926 with three lanes, the count
