@@ -33,7 +33,13 @@ if {$buffered} {
 source $flow/rc.tcl
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-estimate_parasitics -placement
+
+# a routed database with its extraction, else placement estimates
+if {[info exists ::env(CLASS_SPEF)]} {
+    read_spef $::env(CLASS_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # register names without bit, lane and bank indices
 proc register_class {pin} {
@@ -85,7 +91,8 @@ dict for {key value} $classes {
 }
 set out [open $report w]
 puts $out [format "endpoints under %.2f ns of slack at slow: %d in %d classes" $threshold [llength $paths] [llength $rows]]
-puts $out [format "worst slack %.3f ns, clocks %s" [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {$buffered ? "propagated" : "ideal"}]]
+puts $out [format "worst slack %.3f ns, clocks %s, %s" [expr {1e9 * [sta::worst_slack_cmd max]}] \
+    [expr {$buffered ? "propagated" : "ideal"}] [expr {[info exists ::env(CLASS_SPEF)] ? "extracted" : "placement estimates"}]]
 puts $out ""
 puts $out [format "%-58s %-58s %6s %8s" start end count worst]
 foreach row [lsort -real -index 3 $rows] {
