@@ -445,3 +445,49 @@ from release 1.0 only as follows:
 * ``res_in_range`` is also low when ``res_amplitude`` is below AMPLITUDE_MIN.
   No amplitude is below the reset value, so ``res_in_range`` is as in
   release 1.0 until the register is written.
+
+Release 1.3, the 150 MHz speed grade
+------------------------------------
+
+Release 1.3 is release 1.1's function with ``clk`` at 150 MHz (6.667 ns),
+for a converter of 600 MS/s. The pins, the register map and the register
+port are release 1.1's, ``cfg_clk`` stays at 50 MHz, and both clocks shift
+scan at 25 MHz. The sample bus keeps its 2.9 ns budget and the result
+stream its 3.65 ns budget from the mean clock arrival, and the register
+port its 10 ns, since these are the converter's and the DMA's own delays.
+
+The peak finders take one cycle more, so every event after the final
+window comes one cycle later than in release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Event
+     - Release 1.1
+     - Release 1.3
+   * - Processing starts: peaks and amplitude copied
+     - P + 10
+     - P + 11
+   * - Bank release
+     - P + 387
+     - P + 388
+   * - ``res_valid`` rises
+     - P + 417
+     - P + 418
+   * - Last cycle in which an ABORT ends the measurement (S - 2)
+     - P + 8
+     - P + 9
+
+The processing time is 418 cycles (2.79 us), within the bound of 424
+cycles. With a result waiting, the events move as described under Timing.
+Capture, the window and its rows, the strobe rules, BUSY and the
+refusal of configuration writes keep their cycles.
+
+The register access still takes one ``clk`` cycle with all its effects:
+the read, the refusal against BUSY, the STATUS, DROPPED and ABORT rules and
+the write. ``reg_ack`` still rises at most 6 ``cfg_clk`` cycles plus 4
+``clk`` cycles after ``reg_req``, which is shorter in time at the faster
+clock, and a request can still be taken up to 3 ``clk`` cycles after
+``cfg_rst_n`` asserts. ID reads 0x5446_0303 (revision 3), so that software
+can tell the grade from release 1.1.
