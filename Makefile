@@ -97,3 +97,5 @@ include flow/eco_source.mk
 include flow/eco.mk
 include flow/compact.mk
 include flow/compact_signoff.mk
+include flow/grade150_source.mk
+include flow/grade150.mk
