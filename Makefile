@@ -99,3 +99,4 @@ include flow/compact.mk
 include flow/compact_signoff.mk
 include flow/grade150_source.mk
 include flow/grade150.mk
+include flow/grade150_signoff.mk

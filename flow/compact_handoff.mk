@@ -25,8 +25,12 @@ check-sram-bands-fault: $(BUILD)/3_pdn.odb
 		$(checks)/sram_bands/fault.log || { echo "sram bands: the check missed the array band of target bank 2"; exit 1; }
 
 # The committed feed points are those that the generator writes from this
-# grid, and the comparison fails on release 1.0's.
+# grid, and the comparison fails on another release's. The generator names
+# release 1.2's target in its header, which a grade's copy replaces by its own.
 POWER_SOURCES_COMMITTED ?= signoff/tof_ranging_compact_power.toml
+POWER_SOURCES_TARGET ?= compact-power-sources
+POWER_SOURCES_OTHER ?= signoff/tof_ranging_power.toml
+POWER_SOURCES_OTHER_RELEASE ?= 1.0
 signoff_steps += check-power-sources check-power-sources-fault
 
 .PHONY: check-power-sources check-power-sources-fault
@@ -34,15 +38,16 @@ signoff_steps += check-power-sources check-power-sources-fault
 $(checks)/power/sources.toml: $(BUILD)/3_pdn.odb flow/power_sources.tcl
 	@mkdir -p $(@D)
 	POWER_SOURCES=$@ openroad -exit -no_splash -no_init -log $(checks)/power/sources.log flow/power_sources.tcl > /dev/null
+	$(if $(filter-out compact-power-sources,$(POWER_SOURCES_TARGET)),sed -i 's/(make compact-power-sources)/(make $(POWER_SOURCES_TARGET))/' $@)
 
 check-power-sources: $(checks)/power/sources.toml
 	@diff $(POWER_SOURCES_COMMITTED) $< > $(checks)/power/sources.diff \
-		|| { head -20 $(checks)/power/sources.diff; echo "power sources: $(POWER_SOURCES_COMMITTED) is not the grid's, run make compact-power-sources"; exit 1; }
+		|| { head -20 $(checks)/power/sources.diff; echo "power sources: $(POWER_SOURCES_COMMITTED) is not the grid's, run make $(POWER_SOURCES_TARGET)"; exit 1; }
 	@echo "power sources: $(POWER_SOURCES_COMMITTED) equals the grid's"
 
 check-power-sources-fault: $(checks)/power/sources.toml
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-power-sources \
-		POWER_SOURCES_COMMITTED=signoff/tof_ranging_power.toml > $(checks)/power/fault.log 2>&1; then \
-		cat $(checks)/power/fault.log; echo "power sources: the check passed release 1.0's feed points"; exit 1; \
+		POWER_SOURCES_COMMITTED=$(POWER_SOURCES_OTHER) > $(checks)/power/fault.log 2>&1; then \
+		cat $(checks)/power/fault.log; echo "power sources: the check passed release $(POWER_SOURCES_OTHER_RELEASE)'s feed points"; exit 1; \
 	fi
 	grep "is not the grid's" $(checks)/power/fault.log

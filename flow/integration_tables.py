@@ -395,7 +395,7 @@ def pin_map(size, lef_pins, problems):
 def timing_tables(clocks, references, load, timing, problems):
     clock_order = [name for name, _ in clocks]
     text = heading("Reference pins")
-    rows = [[f"``{name}``", f"{period:.2f}", f"``{references[name]}``"]
+    rows = [[f"``{name}``", f"{period:.{2 if round(period, 2) == period else 3}f}", f"``{references[name]}``"]
             for name, period in clocks if name in references]
     text += list_table(["Clock", "Period (ns)", "Reference pin of the port delays"], rows, [15, 15, 70])
 

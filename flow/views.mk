@@ -17,6 +17,12 @@ XPROP_ARGS ?=
 VIEWS_DIR ?= views
 LOOP_REPORT ?= runs/accumulate_loop.rpt
 export SCAN_CHAINS LOOP_REPORT
+# The scripts that read the functional constraints find them beside their own
+# folder. A grade with constraints of its own runs them from a shadow root in
+# its build, whose flow folder links every script and whose constraints are
+# the grade's.
+FLOW_DIR ?= flow
+SDC_DIR ?= constraints
 # sign-off's own run may use more cores than the flow's pinned THREADS
 SIGNOFF_JOBS ?= $(THREADS)
 kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -50,18 +56,18 @@ views-commit: $(BUILD)/views/tof_ranging.sha256
 # functional constraints change.
 $(BUILD)/views/tof_ranging.lef $(BUILD)/views/tof_ranging.v &: $(BUILD)/8_final.odb flow/views.tcl flow/common.tcl
 	@mkdir -p $(BUILD)/logs
-	VIEW=abstract openroad -exit -no_splash -no_init -threads $(THREADS) -log $(BUILD)/logs/views_abstract.log flow/views.tcl
+	VIEW=abstract openroad -exit -no_splash -no_init -threads $(THREADS) -log $(BUILD)/logs/views_abstract.log $(FLOW_DIR)/views.tcl
 
-$(BUILD)/views/tof_ranging_%.lib $(BUILD)/views/tof_ranging_%.spef: $(BUILD)/8_final.odb flow/views.tcl flow/common.tcl constraints/func.sdc
+$(BUILD)/views/tof_ranging_%.lib $(BUILD)/views/tof_ranging_%.spef: $(BUILD)/8_final.odb flow/views.tcl flow/common.tcl $(SDC_DIR)/func.sdc
 	@mkdir -p $(BUILD)/logs
-	VIEW=$* openroad -exit -no_splash -no_init -threads $(THREADS) -log $(BUILD)/logs/views_$*.log flow/views.tcl
+	VIEW=$* openroad -exit -no_splash -no_init -threads $(THREADS) -log $(BUILD)/logs/views_$*.log $(FLOW_DIR)/views.tcl
 
 # The early view of a corner is timed on the late session's SPEF and takes
 # its setup and hold arcs from the late view.
 $(BUILD)/views/tof_ranging_%_early.lib: $(BUILD)/views/tof_ranging_%.lib $(BUILD)/views/tof_ranging_%.spef $(BUILD)/8_final.odb \
-		flow/views.tcl flow/common.tcl constraints/func.sdc
+		flow/views.tcl flow/common.tcl $(SDC_DIR)/func.sdc
 	@mkdir -p $(BUILD)/logs
-	VIEW=$*_early openroad -exit -no_splash -no_init -threads $(THREADS) -log $(BUILD)/logs/views_$*_early.log flow/views.tcl
+	VIEW=$*_early openroad -exit -no_splash -no_init -threads $(THREADS) -log $(BUILD)/logs/views_$*_early.log $(FLOW_DIR)/views.tcl
 
 $(BUILD)/views/tof_ranging.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
@@ -70,9 +76,9 @@ $(BUILD)/views/tof_ranging.gds: $(BUILD)/final.gds
 # Each mode's SDC is written to stand alone, with the sign-off helper's
 # reference pins resolved on the final layout. The slack of the mode's own SDC
 # in the same session is kept for check-sdc.
-$(BUILD)/views/tof_ranging_%.sdc $(BUILD)/reports/handoff/%_slack.rpt: constraints/%.sdc $(BUILD)/8_final.odb flow/handoff_sdc.tcl flow/common.tcl
+$(BUILD)/views/tof_ranging_%.sdc $(BUILD)/reports/handoff/%_slack.rpt: $(SDC_DIR)/%.sdc $(BUILD)/8_final.odb flow/handoff_sdc.tcl flow/common.tcl
 	@mkdir -p $(BUILD)/logs
-	MODE=$* openroad -exit -no_splash -no_init -threads $(THREADS) -log $(BUILD)/logs/views_$*_sdc.log flow/handoff_sdc.tcl
+	MODE=$* openroad -exit -no_splash -no_init -threads $(THREADS) -log $(BUILD)/logs/views_$*_sdc.log $(FLOW_DIR)/handoff_sdc.tcl
 
 $(BUILD)/views/tof_ranging_scan.json: $(BUILD)/8_final.odb $(BUILD)/views/tof_ranging_shift.sdc flow/scan_description.tcl flow/scan.tcl flow/common.tcl
 	@mkdir -p $(BUILD)/logs
@@ -173,13 +179,13 @@ check-antenna-fault:
 # utilization, clock latency and the accumulate loop, filed in runs/
 check-loop: $(BUILD)/views/tof_ranging_slow_1p08V_125C.spef
 	@mkdir -p $(checks)/loop
-	openroad -exit -no_splash -no_init -threads $(THREADS) -log $(checks)/loop/final_report.log flow/final_report.tcl
+	openroad -exit -no_splash -no_init -threads $(THREADS) -log $(checks)/loop/final_report.log $(FLOW_DIR)/final_report.tcl
 
 # The constraints set no clock-path slew limit (set_max_transition
 # -clock_path), so there is no slew of the tree to measure beyond sign-off's.
 # Should one be set, this step fails until that measurement is written.
 check-clock-slew:
-	@if grep -n -- "-clock_path" constraints/*.sdc; then \
+	@if grep -n -- "-clock_path" $(SDC_DIR)/*.sdc; then \
 		echo "clock slew: the constraints limit clock-path slew, which no own check measures yet"; exit 1; \
 	fi
 	@echo "clock slew: the constraints set no clock-path limit"
