@@ -73,7 +73,8 @@ check-function:
 # The README's test command. Every step runs, and the closing line counts
 # those that passed and failed.
 ci_steps := check-function check-function-eco place check-early check-floorplan check-floorplan-faults \
-	compact-place check-early-compact check-floorplan-compact check-floorplan-compact-faults check-sram-bands-fault
+	compact-place check-early-compact check-floorplan-compact check-floorplan-compact-faults check-sram-bands-fault \
+	check-function-grade150 grade150-place check-early-grade150 check-floorplan-grade150 check-floorplan-grade150-faults
 
 ci:
 	@passed=0; failed=0; \
