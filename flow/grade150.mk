@@ -6,19 +6,22 @@ GRADE_ROOT := $(GRADE_BUILD)/root
 
 # stage settings
 # Passed to each script in its environment and written into the stage's
-# input hash. Synthesis and the floorplan take the grade's clock and release
-# 1.0's outline from flow/settings.mk otherwise.
+# input hash, over those of flow/settings.mk, which give release 1.0's
+# outline.
 grade150_synth_env := SYNTH_CLOCK_PS=6667
 grade150_floorplan_env :=
 grade150_place_env :=
 grade150_env = $(strip $(grade150_synth_env) $(grade150_floorplan_env) $(grade150_place_env))
 
 # stage scripts
-grade150_stages := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_eco 8_final
+grade150_script_2_floorplan := 2_floorplan
 grade150_script_3_pdn := compact_pdn
+grade150_script_4_place := 4_place
 grade150_script_5_cts := compact_cts
+grade150_script_6_route := 6_route
 grade150_script_7_eco := compact_eco
-grade150_script = $(or $(grade150_script_$(1)),$(1))
+grade150_script_8_final := 8_final
+grade150_script = $(grade150_script_$(1))
 grade150_sdc := constraints/150mhz/func.sdc constraints/shift.sdc
 
 .PHONY: grade150 grade150-root grade150-synth grade150-floorplan grade150-pdn grade150-place grade150-cts grade150-route \
