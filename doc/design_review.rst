@@ -326,3 +326,56 @@ and at mode changes (C1 to C5).
      - The die is derived from the bound with each side rounded down to
        the 0.01 um grid, 1,909.00 x 1,272.66 um (2,429,508 um2).
      - sign-off's die-area goal (run r17)
+
+Release 1.3
+-----------
+
+The plan of release 1.3, the 150 MHz speed grade of release 1.1's function
+in release 1.0's outline, was reviewed once, by reading, against the
+register port's pin timing, the placement-to-sign-off losses of the
+earlier releases and the existing pipeline (S1 to S3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Registering the decoded write enables splits an access over two
+       cycles. ENABLE written in cycle A and a strobe in A + 1 starts no
+       measurement, a GATE write decided against BUSY in A lands after a
+       first strobe in A + 1, and a DROPPED clear in A loses a drop counted
+       in A. Registering the whole access instead adds a ``clk`` cycle to
+       the acknowledge and to the window after ``cfg_rst_n``.
+     - serious
+     - The access keeps one cycle and its pin timing. The address is
+       decoded on the cfg side into held one-hot selects, and the access
+       cycle only qualifies a select with the synchronized request and
+       BUSY.
+     - the locked bench's register, strobe and reset runs at 6.667 ns, with
+       the grade's sweeps of ENABLE and SHOTS writes across a first strobe
+       and of DROPPED and STATUS clears across a dropped strobe, and the
+       planted fault register_write_late, which the strobe run catches
+   * - S2
+     - A trial that stops at -0.33 ns placed cannot reach detailed routing,
+       since repair at global route recovers about the placed slack and no
+       more.
+     - serious
+     - Classes are cut until placed slack at slow is at least +0.35 ns, and
+       detailed routing starts only with +0.35 ns at global route.
+     - the class tables of runs r18 to r20 (+0.037, +0.435 and +0.436 ns
+       placed; +0.350 ns at global route in r20)
+   * - S3
+     - The peak finder's parallel compares and the result's coarse delay
+       sum already exist, so the planned cuts there remove nothing from a
+       failing path while spending the latency budget.
+     - minor
+     - The trial decides the cuts. Neither class failed there (more than
+       0.6 ns in hand), and the one added cycle went to the peak scalers,
+       which did.
+     - the model's event cycles and the bench's processing figure of 418
+       cycles against the bound of 424

@@ -713,3 +713,135 @@ a flagged gate a diode beside the pin before the final stage.
 Scan is stitched again from the derivative's placement, so its chains are
 its own: chains 0 to 6 hold 834 flops each and chain 7 holds 83, and a
 full shift takes 834 clk cycles.
+
+Release 1.3, the 150 MHz speed grade
+------------------------------------
+
+Release 1.3 runs release 1.1's function with ``clk`` at 6.667 ns at the
+slow corner (1.08 V, 125 C), for an SoC bin whose converter delivers four
+samples a clock at 600 MS/s. It keeps release 1.0's outline, pins, pin
+sides, layers, corners and three lanes, ``cfg_clk`` at 20 ns and the scan
+shift at 40 ns. Its sources are release 1.1's with the patches of
+grade150/, which make applies to a copy in its build folder
+(build/grade150/src), and it is implemented anew from synthesis with the
+targets ``make grade150`` and ``make signoff-grade150``.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - ``clk`` period at slow
+     - 7.30 ns
+     - 6.667 ns
+   * - Setup uncertainty (3% of the period)
+     - 0.219 ns
+     - 0.200 ns
+   * - Register port's crossing bounds (one and two periods)
+     - 7.30 and 14.6 ns
+     - 6.667 and 13.334 ns
+   * - ``clk`` scan ports (a quarter period)
+     - 1.825 ns
+     - 1.667 ns
+   * - Skew aim (5% of the period)
+     - 0.365 ns
+     - 0.333 ns
+   * - Processing, 16 shots after the final window
+     - 417 cycles
+     - 418 cycles (bound 424)
+
+The sample bus keeps 2.9 ns, the result stream 3.65 ns and the register
+port 10 ns, because these are the converter's and the DMA's own delays.
+The mean insertion stays below 2 ns and the block's own static drop at
+most 1% on each rail.
+
+Path classes and cuts
+~~~~~~~~~~~~~~~~~~~~~
+
+The trial (run r18) placed release 1.1 at 6.667 ns on release 1.0's
+floorplan, and flow/path_classes.tcl sorted every endpoint under 0.35 ns
+into classes by start and end register. Each class was cut by moving or
+adding registers, never by a timing exception:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 38 20
+
+   * - Class
+     - Trial (ns)
+     - Cut
+     - Cycles
+   * - Walk multiply (``u_walk.position`` to ``product``)
+     - +0.037 placed
+     - The product in two registered halves of five position bits each
+     - none at the pins
+   * - Peak scalers (SHOTS to ``scaled_data``)
+     - +0.081 placed
+     - A SHOTS copy beside each scaler (r19), then the shift and the
+       rounding in two cycles (r20)
+     - +1
+   * - Register access to the walk table's gates
+     - +0.009 after the tree
+     - The address decoded on the cfg side into 41 held one-hot selects,
+       so the access cycle only qualifies a select with the synchronized
+       request and BUSY
+     - none
+   * - Result stream from ``res_ready``
+     - +0.091 after the tree
+     - none possible at the pin; the output flops stay beside the pins
+     - 
+   * - Lanes' partial products
+     - +0.155 after the tree
+     - none; placement repair to 0.45 ns holds them above 0.4 ns
+     - 
+
+The peak finders' compares and the result's delay sum, which were expected
+to fail, kept more than 0.6 ns in the trial and were not cut. The
+accumulate loop keeps one cycle. The SRAM read paths are held by the clock
+schedule below.
+
+Placement's repair works to a setup margin of 0.45 ns (release 1.0: 0.1 ns),
+because at 0.1 ns it stopped at +0.08 ns with minimum-size gates left on
+long wires, and detailed routing starts only with 0.35 ns in hand at
+global route. After the second round, placement had +0.436 ns and global
+route +0.350 ns after repair (run r20).
+
+Latency
+~~~~~~~
+
+The walk's extra stage settles hundreds of cycles before the result needs
+it, the SHOTS copies and the held selects keep their cycles, and the
+scalers' rounding stage adds one cycle ahead of the processing start.
+Processing therefore starts in P + 11, the banks are released in P + 388
+and ``res_valid`` rises in P + 418, 6 cycles inside the bound. The passes
+stay back to back. An ABORT still counts against the processing start S,
+so it now ends a measurement up to P + 9. The register access, the
+acknowledge bound of 6 ``cfg_clk`` plus 4 ``clk`` cycles and the 3 ``clk``
+cycles in which a request is still taken after ``cfg_rst_n`` asserts are
+release 1.1's. ID reads 0x5446_0303.
+
+Clock schedule and layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs release 1.0's floorplan, power grid, placement, routing and
+final scripts and release 1.2's grid, tree and repair scripts, unchanged,
+from a shadow root in its build folder whose constraints folder holds the
+grade's SDC. Release 1.2's tree met the skew aim on release 1.0's
+floorplan (register spread 0.166 ns at the tree stage, run r20) and hangs
+each SRAM's clock 0.6 to 0.9 ns ahead of the registers that capture
+A_DOUT, which leaves the read paths about 1 ns. flow/sram_clock_check.tcl
+holds every SRAM's clock no later than its capture registers on the final
+layout. The regions are release 1.0's, since global routing had no
+overflow (Metal2 48%, Metal3 52%) and the remaining classes are not
+congestion.
+
+The configuration lock (BUSY and the first-strobe term, from the capture
+unit's state to the walk table's clock gates 1 mm away) is the class that
+binds after extraction. It cannot take a register without splitting the
+access, so it is left to the repair stage, which closed it at +0.041 ns
+in run r20.
