@@ -25,6 +25,9 @@ grade150_script_6_route := 6_route
 grade150_script_7_eco := compact_eco
 grade150_script_8_final := 8_final
 grade150_script = $(grade150_script_$(1))
+# The stages read only the functional SDC. The hash names the released shift
+# SDC beside it, as release 1.0's rule of hashing every SDC does, and the
+# grade's own shift SDC is read by the views and sign-off alone.
 grade150_sdc := constraints/150mhz/func.sdc constraints/shift.sdc
 
 .PHONY: grade150 grade150-root grade150-synth grade150-floorplan grade150-pdn grade150-place grade150-cts grade150-route \
@@ -52,7 +55,7 @@ grade150-root:
 	@find $(GRADE_ROOT)/flow -type l ! -exec test -e {} \; -delete
 	@for file in $(notdir $(wildcard flow/*)); do ln -sfn $(CURDIR)/flow/$$file $(GRADE_ROOT)/flow/$$file; done
 	@ln -sfn $(CURDIR)/constraints/150mhz/func.sdc $(GRADE_ROOT)/constraints/func.sdc
-	@ln -sfn $(CURDIR)/constraints/shift.sdc $(GRADE_ROOT)/constraints/shift.sdc
+	@ln -sfn $(CURDIR)/constraints/150mhz/shift.sdc $(GRADE_ROOT)/constraints/shift.sdc
 
 # synthesis of the grade's RTL at its own clock
 $(GRADE_BUILD)/1_synth.v.sha256: grade150-source FORCE

@@ -210,6 +210,33 @@ standard-cell area from the placement report, macros excluded.
      - 0
      - 50,104
      - 804,249
+   * - r18
+     - release 1.3 trial: release 1.1 at 6.667 ns, placed on release 1.0's floorplan
+     - +0.037
+     - 0
+     -
+     - 0
+     -
+     - 48,280
+     - 738,030
+   * - r19
+     - release 1.3 RTL round 1 through detailed routing (scratch)
+     - +0.073
+     - 0
+     - -0.013
+     - 0
+     - 0
+     -
+     -
+   * - r20
+     - release 1.3 RTL round 2 through the repair stage (scratch)
+     - +0.041
+     - 0
+     - +0.032
+     - 0
+     - 0
+     -
+     -
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),

@@ -10,7 +10,8 @@ event cycle moved, so the model changed only in its ID.
 
 Synthesis gave 43,608 cells (618,825 um2, 6,031 flops), 711 cells more
 than release 1.1: the walk's partial products, the scalers' SHOTS copies
-and the 41 held selects.
+and the 41 held selects. The floorplan report gives 56.4% utilization in
+release 1.0's outline (release 1.1: 56.0%).
 
 Placement
 ---------

@@ -6,7 +6,7 @@ one cycle and round in the next) through the whole flow up to the repair
 stage, in a scratch folder with the grade's shadow root, placement repaired
 to a 0.45 ns margin and release 1.2's tree and repair scripts. Synthesis
 gave 43,641 cells (6,185 flops with scan); the floorplan report gives
-56.0% utilization in release 1.0's outline.
+56.8% utilization in release 1.0's outline.
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,7 @@ sdc = ["constraints/150mhz/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/150mhz/shift.sdc"]
 
 # scan ports, a quarter of the period in either mode
 [[timing.port]]
