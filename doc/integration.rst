@@ -120,6 +120,81 @@ of release 1.2 are generated from views/compact by ``make
 compact-integration-tables``. Release 1.2 builds from the same checkout as
 the other two: ``make signoff-compact`` builds and signs it off.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1's function with ``clk`` at 150 MHz (6.667 ns at
+the slow corner), in release 1.0's outline. Its views are in views/150mhz/:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Folder
+     - Release
+     - Outline and clock
+   * - views/
+     - 1.0
+     - 2,011.68 x 1,341.90 um, ``clk`` at 7.30 ns
+   * - views/1.1/
+     - 1.1
+     - 2,011.68 x 1,341.90 um, release 1.0's layout with the ECO, 7.30 ns
+   * - views/compact/
+     - 1.2
+     - 1,909.00 x 1,272.66 um, 7.30 ns
+   * - views/150mhz/
+     - 1.3
+     - 2,011.68 x 1,341.90 um, a layout of its own, 6.667 ns
+
+For the SoC, release 1.3 differs from release 1.1 in these items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Release 1.1
+     - Release 1.3
+   * - ``clk``
+     - 137 MHz (7.30 ns), setup uncertainty 0.219 ns
+     - 150 MHz (6.667 ns), setup uncertainty 0.200 ns
+   * - Event cycles after the final window P
+     - Processing P + 10, bank release P + 387, ``res_valid`` P + 417
+     - P + 11, P + 388 and P + 418 (2.79 us at 150 MHz)
+   * - Last cycle in which an ABORT ends a measurement
+     - P + 8
+     - P + 9
+   * - ID
+     - 0x5446_0302
+     - 0x5446_0303
+   * - Power on the workload, typical
+     - 101.1 mW
+     - 111.6 mW, of which SRAMs 46.1 mW and clock 25.2 mW
+   * - The block's own static drop
+     - 0.32%
+     - 0.37% on VDD and on VSS, against a share of 1% of the 3% budget
+   * - Scan chains
+     - Chains 0 to 6 of 832, 832, 832, 832, 848, 832 and 830 flops, chain 7
+       of 83
+     - Chains 0 to 5 of 866 flops, chain 6 of 865, chain 7 of 124
+   * - Shift length
+     - 848 clk cycles
+     - 866 clk cycles
+   * - Port timing
+     - Tables of release 1.1
+     - Tables of integration_tables_150mhz.rst, from the release 1.3 views
+
+The pins, their positions, the TopMetal1 supply straps and the IR feed
+points are release 1.1's, and so are the port budgets in nanoseconds
+(2.9 ns on the sample bus, 3.65 ns on the result stream, 10 ns on the
+register port), the register map and the register port's handshake. The
+acknowledge still comes within 6 ``cfg_clk`` plus 4 ``clk`` cycles, which
+is shorter in time at the faster clock. The tables of pins, port timing,
+supply straps and scan chains of release 1.3 are generated from
+views/150mhz by ``make grade150-integration-tables``, and ``make
+signoff-grade150`` builds and signs it off from the same checkout as the
+other three releases.
+
 Views
 -----
 

@@ -19,6 +19,17 @@ patched generator from the patched model. The release 1.1 design file points
 the testbench's ``CASE_FOLDER`` define at the copy's cases. Release 1.0
 keeps its own sources and cases in the checkout.
 
+Release 1.3 is verified the same way on its own copy
+(``$(BUILD)/grade150/src``, ``make grade150-source``): release 1.1's copy
+with the patches of grade150/, the locked testbench unchanged, and every
+case written again by the grade's generator from the grade's model. The
+testbench runs at 6.667 ns through its ``period_ns`` plusarg, which sign-off
+sets from the design file. Its time precision of 1 ps rounds the half period
+to 3.334 ns, so ``clk`` runs at 6.668 ns in simulation, and the generator
+works from that period: the sections of a sweep last a whole number of 5000
+``clk`` cycles (1667 ``cfg_clk`` cycles), after which the two clocks meet
+again exactly.
+
 Where the outcome depends on the phase of the two clocks (an access against
 a strobe, a reset inside a transfer), the case lists every outcome that the
 specification allows, each with the range of cycles in which the access can
@@ -104,6 +115,22 @@ eight runs of release 1.0 still pass on release 1.0 from the same checkout
 workload gives processing_cycles 417, the cycles from the one after P to the
 rise of ``res_valid``, against the bound of 32 x ceil(33/3) + 72 = 424, and
 capture_cycles 4096. Every result agrees with the model in value and cycle.
+
+For design review item S1, the grade's registers run adds ENABLE and
+SHOTS writes to the GATE sweep across a first strobe, with cover points
+that require each write to be taken in the cycle before the acceptance and
+ENABLE to be late for a strobe in its own cycle, and its strobes run sweeps
+a DROPPED clear and a STATUS.DROPPED clear across a dropped strobe (cleared
+before, with and after the drop). A write that lands a cycle after its
+access (tests/cases/faults/register_write_late.patch, planted by the
+grade's sign-off in its copy) fails the strobes run through the clear
+sweeps and the registers run through the GATE, ENABLE and SHOTS sections;
+release 1.1's sections alone catch it only through GATE. A late write of
+OFFSET, RANGE_MIN, RANGE_MAX, AMPLITUDE_MIN or a WALK entry changes nothing
+at the pins, since those are read only at processing, and no section can
+show it. All nine runs pass on release 1.3 with processing_cycles 418
+(``make check-function-grade150``), with 100% line and branch coverage and
+the same two surviving mutants as release 1.1.
 
 The 2^16-shot case (tests/long/) runs for about 16.8 million cycles and two
 minutes, outside sign-off. It drives the sums to their largest value and

@@ -162,6 +162,48 @@ platform's older copy, which sign-off read before. The clock skew aim is
 not met and stands in signoff/pending with its figure. The four-lane layout
 of runs r01 to r07 (commit db7a646) stays in the run table as history.
 
+## Release 1.3
+
+Release 1.3 is the 150 MHz speed grade: release 1.1's function with `clk`
+at 6.667 ns at the slow corner, in release 1.0's outline, pins and corners,
+for a converter of 600 MS/s. Its sources are release 1.1's with the patches
+of grade150/ (the walk multiply in two stages, a SHOTS copy and a rounding
+stage in each peak scaler, register selects decoded on the cfg side, ID
+0x5446_0303), and the locked testbench runs on them at 6.667 ns. The
+processing start and every later event move by one cycle (doc/interface.rst).
+The grade is laid out anew from synthesis with release 1.0's and release
+1.2's scripts, unchanged, run from a shadow root whose constraints are
+constraints/150mhz/ (doc/plan.rst, runs/r18 to r21). `make grade150` builds
+it in `$(BUILD)/grade150`, and `make signoff-grade150` signs it off with
+signoff/tof_ranging_150mhz.toml.
+
+| Target | Limit | Release 1.1 (r14) | Release 1.3 (r21) |
+|---|---|---|---|
+| clk period at slow | 6.667 ns for release 1.3 | 7.30 ns | 6.667 ns |
+| Setup slack and TNS, slow, sign-off timing | at least 0 | +0.039 ns, 0 | +0.041 ns, 0 |
+| Hold slack, fast, sign-off timing | at least 0 | +0.040 ns | +0.032 ns |
+| Processing cycles, 16-shot measurement | at most 424 | 417 | 418 |
+| Synthesized cells | at most 64,000 | 42,897 | 43,641 |
+| Placed standard cells | about 50,000 | 50,466 | 51,107 |
+| Standard-cell area, final | | 809,270 um2 | 827,087 um2 |
+| Utilization at the floorplan and final | | 56.0%, 60.0% | 56.8%, 60.8% |
+| clk skew, slow | aim 5% of the period (0.365, 0.333 ns) | 0.573 ns, not met | 0.277 ns |
+| clk mean insertion, slow | below 2 ns | 1.706 ns (release 1.0) | 1.871 ns |
+| Hold delay cells at the clock tree stage (flow) | | 408 | 411 |
+| Overflow at global route (flow) | 0 | 0 | 0 |
+| Static IR drop of the block | at most 1% for release 1.3 (3% in all) | 0.32% | 0.37% |
+| Power on the workload, typical | near 110 mW expected | 101.1 mW | 111.6 mW |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 28 of 30, 20 of 20 |
+| DRC, LVS and routing | clean | 0 markers, LVS passes | 0 markers, LVS passes |
+
+The grade's figures are sign-off's, from the sign-off run of r21, except
+where the flow is named. Its clock tree meets the grade's skew aim, which
+the configuration holds as a goal with the mean insertion and the block's
+1% share of the drop. CI runs the grade's function checks, its placement
+with the early sign-off and its floorplan check with the planted faults,
+and still fits in about 18 minutes with the checks of the earlier
+releases, so none was left out.
+
 ## Building
 
 The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus
