@@ -4,6 +4,9 @@
 FLOW_DIR = $(BUILD)/root/flow
 SDC_DIR = $(BUILD)/root/constraints
 
+# the reset proof on the grade's own peak finder and scalers
+PROOF_DIR = $(BUILD)/src
+
 # The grade keeps release 1.0's grid, so its feed points are release 1.0's,
 # and the comparison fails on release 1.2's.
 POWER_SOURCES_COMMITTED = signoff/tof_ranging_150mhz_power.toml

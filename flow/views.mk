@@ -276,14 +276,20 @@ check-scan-description-fault: $(BUILD)/views/tof_ranging_scan.json $(checks)/sca
 
 # The two flops whose lost reset no bench run shows are proved equivalent to
 # the design from any common start state.
+# The proof reads rtl/ and tb/equivalence/ from PROOF_DIR, the checkout
+# unless a release's own source copy is named.
+PROOF_DIR ?=
+proof_enter := $(if $(PROOF_DIR),cd $(PROOF_DIR) && )
+proof_logs := $(if $(PROOF_DIR),$(abspath $(checks)),$(checks))/reset_proof
+
 check-reset-proof:
 	@mkdir -p $(checks)/reset_proof
-	yosys -q -l $(checks)/reset_proof/proof.log -c tb/equivalence/reset_mutants.tcl
+	$(proof_enter)yosys -q -l $(proof_logs)/proof.log -c tb/equivalence/reset_mutants.tcl
 
 # a flop whose lost reset does show must fail the same proof
 check-reset-proof-fault:
 	@mkdir -p $(checks)/reset_proof
-	@if yosys -q -l $(checks)/reset_proof/fault.log -p "tcl tb/equivalence/reset_mutants.tcl u_capture.state" > /dev/null 2>&1; then \
+	@if $(proof_enter)yosys -q -l $(proof_logs)/fault.log -p "tcl tb/equivalence/reset_mutants.tcl u_capture.state" > /dev/null 2>&1; then \
 		echo "reset proof: the proof passed a flop whose lost reset changes the outputs"; exit 1; \
 	fi
 	grep -m1 "proof did fail" $(checks)/reset_proof/fault.log
