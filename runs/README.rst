@@ -237,6 +237,15 @@ standard-cell area from the placement report, macros excluded.
      - 0
      -
      -
+   * - r21
+     - release 1.3, the grade's own build and sign-off
+     - +0.041
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 51,107
+     - 827,087
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),
@@ -279,3 +288,10 @@ stage, with r16_final.png its final layout. accumulate_loop_compact.rpt
 holds r16's 20 worst loop paths, and regions are measured by
 flow/region_fill.tcl (``make compact-regions``). r17_release_1.2.rst is
 the release run of all three releases from one checkout.
+r18_grade150_trial.rst is the 150 MHz grade's trial with its class table
+(flow/path_classes.tcl), r19_grade150_round1.rst and
+r20_grade150_round2.rst its two RTL rounds, and r21_grade150_layout.rst the
+grade's own build and sign-off, with r21_placement.png, r21_congestion.png
+and r21_final.png. accumulate_loop_150mhz.rpt holds r21's 20 worst loop
+paths at 6.667 ns. r22_release_1.3.rst is the release run of all four
+releases.

@@ -73,3 +73,16 @@ The accumulate loop keeps 1.98 ns or more in its 20 worst paths at 6.667 ns
 (runs/accumulate_loop_150mhz.rpt). The binding functional path is still
 the configuration lock of run r20, from the capture unit's state to the
 walk table's clock gates.
+
+Second sign-off
+---------------
+
+With the grade's shift constraints, the views' shift SDC and scan
+description written again (``make grade150-views-commit``), and the reset
+proof run on the grade's own copy, ``make signoff-grade150 RECORD=1`` gave
+**SIGNOFF PASS** (31 passed; frozen and levels not applicable, record
+written to runs/signoff.csv) and the project's own checks passed 21 of 21.
+Slack passed 36 of 36 items; the functional figures are those of the table
+above, and the worst hold in shift mode is now positive. The goals of the
+grade held: clock skew 0.277 ns (at most 0.333), insertion 1.871 ns (at
+most 2) and drop 0.367% (at most 1). DRC took 21 minutes of the 45.

@@ -200,9 +200,10 @@ The grade's figures are sign-off's, from the sign-off run of r21, except
 where the flow is named. Its clock tree meets the grade's skew aim, which
 the configuration holds as a goal with the mean insertion and the block's
 1% share of the drop. CI runs the grade's function checks, its placement
-with the early sign-off and its floorplan check with the planted faults,
-and still fits in about 18 minutes with the checks of the earlier
-releases, so none was left out.
+with the early sign-off and its floorplan check with the planted faults.
+From a fresh clone, with an empty HOME, `.ci/run` passed 16 of 16 steps in
+22.7 minutes while two layout runs shared the machine, so no check of an
+earlier release was left out.
 
 ## Building
 
