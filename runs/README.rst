@@ -246,6 +246,15 @@ standard-cell area from the placement report, macros excluded.
      - 0
      - 51,107
      - 827,087
+   * - r22
+     - releases 1.0 to 1.3 from clean clones, SIGNOFF PASS under the release bars
+     - +0.041
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 51,107
+     - 827,087
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),

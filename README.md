@@ -196,8 +196,18 @@ signoff/tof_ranging_150mhz.toml.
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 28 of 30, 20 of 20 |
 | DRC, LVS and routing | clean | 0 markers, LVS passes | 0 markers, LVS passes |
 
-The grade's figures are sign-off's, from the sign-off run of r21, except
-where the flow is named. Its clock tree meets the grade's skew aim, which
+**Release 1.3** is the layout of run r21, rebuilt byte for byte in the
+release run r22 with the default BUILD, a link to an empty folder. On the
+release commit 8026f45, `make signoff-grade150 RELEASE=1` gave **SIGNOFF
+PASS** under the release bars (32 passed, its figures equal to the
+tof_ranging_150mhz rows of runs/signoff.csv) and the project's own checks
+passed 21 of 21, the reset proof on the grade's own sources among them.
+`make signoff RELEASE=1`, `make signoff-eco RELEASE=1` and `make
+signoff-compact RELEASE=1` gave **SIGNOFF PASS** for releases 1.0 (32
+passed, own checks 17 of 17), 1.1 (33 passed, 18 of 18) and 1.2 (32 passed, 21 of
+21), each with its released checksums (runs/r22_release_1.3.rst). The
+grade's figures are sign-off's, from run r21, except where the flow is
+named. Its clock tree meets the grade's skew aim, which
 the configuration holds as a goal with the mean insertion and the block's
 1% share of the drop. CI runs the grade's function checks, its placement
 with the early sign-off and its floorplan check with the planted faults.
