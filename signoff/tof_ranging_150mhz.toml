@@ -3,7 +3,7 @@ include = ["signoff/tof_ranging_150mhz.limits.toml", "signoff/tof_ranging_150mhz
 design = "$build/grade150/design.json"
 patience = 3
 
-# Release 1.3 is release 1.1's sources with the patches of grade150/,
+# Release 1.4 is release 1.1's sources with the patches of grade150/,
 # copied into $build/grade150/src by make grade150-source, implemented anew
 # at 6.667 ns in release 1.0's outline in $build/grade150.
 [vars]
@@ -48,6 +48,18 @@ name = "register_write_late"
 build = "make -f flow/grade150_source.mk grade150-source BUILD=$build && patch -d $build/grade150/src -p1 -F0 --forward --batch < tests/cases/faults/register_write_late.patch"
 fails = "bench:run/test=strobes"
 
+# release 1.4's findings P3 and P4, planted in the grade's copy: a read-back
+# hold released late, and result registers gated by a processing window
+[[fault]]
+name = "readback_hold_late"
+build = "make -f flow/grade150_source.mk grade150-source BUILD=$build && patch -d $build/grade150/src -p1 -F0 --forward --batch < tests/cases/faults/readback_hold_late.patch"
+fails = "bench:run/test=random"
+
+[[fault]]
+name = "result_gated_by_window"
+build = "make -f flow/grade150_source.mk grade150-source BUILD=$build && patch -d $build/grade150/src -p1 -F0 --forward --batch < tests/cases/faults/result_gated_by_window.patch"
+fails = "bench:run/test=backpressure"
+
 # clock tree aims at the grade's period, and the block's share of the drop
 [[goal]]
 figure = "clock_skew_ns"
@@ -61,7 +73,12 @@ max = 2.0
 figure = "ir_drop_pct"
 max = 1.0
 
-# views of release 1.3
+# no more than release 1.1 draws at 137 MHz on the same workload
+[[goal]]
+figure = "power_mw"
+max = 101.1
+
+# views of release 1.4
 [[rebuilt]]
 committed = "views/150mhz/tof_ranging.lef"
 built = "$build/grade150/views/tof_ranging.lef"
