@@ -101,3 +101,4 @@ include flow/compact_signoff.mk
 include flow/grade150_source.mk
 include flow/grade150.mk
 include flow/grade150_signoff.mk
+include flow/grade150_power.mk
