@@ -25,10 +25,13 @@ grade150_script_6_route := 6_route
 grade150_script_7_eco := compact_eco
 grade150_script_8_final := 8_final
 grade150_script = $(grade150_script_$(1))
-# The stages read only the functional SDC. The hash names the released shift
-# SDC beside it, as release 1.0's rule of hashing every SDC does, and the
-# grade's own shift SDC is read by the views and sign-off alone.
-grade150_sdc := constraints/150mhz/func.sdc constraints/shift.sdc
+# Release 1.4 adds the spare cells to the placed database in the placement
+# rule, after the released script.
+grade150_then_4_place := spare_cells
+grade150_then = $(addprefix flow/,$(addsuffix .tcl,$(grade150_then_$(1))))
+# The stages read only the functional SDC, and the hash names it alone. The
+# grade's own shift SDC is read by the views and sign-off.
+grade150_sdc := constraints/150mhz/func.sdc
 
 .PHONY: grade150 grade150-root grade150-synth grade150-floorplan grade150-pdn grade150-place grade150-cts grade150-route \
 	grade150-eco grade150-regions
@@ -78,15 +81,20 @@ define grade150_hash
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
+# A second script of a stage runs on the database that the first wrote, and
+# should it fail, the database goes, so that make redoes the whole stage.
 define grade150_stage
 $(GRADE_BUILD)/$(1).odb.sha256: $(GRADE_BUILD)/$(2) FORCE
-	$$(call grade150_hash,$$(call scripts_of,$(call grade150_script,$(1))) \
-		$$(if $$(call sdc_of,$(call grade150_script,$(1))),$(grade150_sdc)) $(GRADE_BUILD)/$(2),$$(call scripts_of,$(call grade150_script,$(1))))
+	$$(call grade150_hash,$$(call scripts_of,$(call grade150_script,$(1))) $(call grade150_then,$(1)) \
+		$$(if $$(call sdc_of,$(call grade150_script,$(1))),$(grade150_sdc)) $(GRADE_BUILD)/$(2),$$(call scripts_of,$(call grade150_script,$(1))) $(call grade150_then,$(1)))
 
 $(GRADE_BUILD)/$(1).odb: $(GRADE_BUILD)/$(1).odb.sha256 | grade150-root
 	@mkdir -p $(GRADE_BUILD)/logs
 	env $(grade150_env) BUILD=$(GRADE_BUILD) openroad -exit -no_splash -no_init -threads $(THREADS) \
-		-log $(GRADE_BUILD)/logs/$(1).log $(GRADE_ROOT)/flow/$(call grade150_script,$(1)).tcl
+		-log $(GRADE_BUILD)/logs/$(1).log $(GRADE_ROOT)/flow/$(call grade150_script,$(1)).tcl$(if $(grade150_then_$(1)), \
+		&& env $(grade150_env) BUILD=$(GRADE_BUILD) openroad -exit -no_splash -no_init -threads $(THREADS) \
+		-log $(GRADE_BUILD)/logs/$(1)_$(grade150_then_$(1)).log $(GRADE_ROOT)/flow/$(grade150_then_$(1)).tcl \
+		|| { rm -f $$@; exit 1; })
 endef
 
 $(eval $(call grade150_stage,2_floorplan,1_synth.v))
