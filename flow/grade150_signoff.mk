@@ -60,17 +60,40 @@ check-floorplan-grade150: $(GRADE_BUILD)/4_place.odb
 	@mkdir -p $(GRADE_BUILD)/logs
 	env $(grade150_check_env) BUILD=$(GRADE_BUILD) openroad -exit -no_splash -no_init -threads $(THREADS) \
 		-log $(GRADE_BUILD)/logs/floorplan_check.log flow/floorplan_check.tcl
+	BUILD=$(GRADE_BUILD) openroad -exit -no_splash -no_init -threads $(THREADS) \
+		-log $(GRADE_BUILD)/logs/spare_check.log flow/spare_check.tcl
+
+# The spare cells are the grade's alone, and so are their faults. They stay
+# out of tests/cases, whose every file release 1.1's source copy hashes. The
+# released faults run on a copy of the placement whose spare gates are free
+# to edit.
+grade150_spare_faults := $(sort $(wildcard tests/spare/fault_*.tcl))
 
 check-floorplan-grade150-faults: $(GRADE_BUILD)/4_place.odb
 	@mkdir -p $(GRADE_BUILD)/floorplan_faults
+	@CHECK_IN=$(GRADE_BUILD)/4_place.odb CHECK_ODB=$(GRADE_BUILD)/floorplan_faults/unlocked.odb \
+		openroad -exit -no_splash -no_init tests/spare/unlocked.tcl > $(GRADE_BUILD)/floorplan_faults/unlocked.log 2>&1 \
+		|| { echo "spare cells: dont_touch not cleared, see $(GRADE_BUILD)/floorplan_faults/unlocked.log"; exit 1; }
 	@for case in $(floorplan_faults); do \
 		rule=$$(basename $$case .tcl | sed 's/^floorplan_fault_//'); \
 		out=$(GRADE_BUILD)/floorplan_faults/$$rule; \
-		CHECK_IN=$(GRADE_BUILD)/4_place.odb CHECK_ODB=$$out.odb \
+		CHECK_IN=$(GRADE_BUILD)/floorplan_faults/unlocked.odb CHECK_ODB=$$out.odb \
 			openroad -exit -no_splash -no_init $$case > $$out.edit.log 2>&1 \
 			|| { echo "$$rule: the edit failed, see $$out.edit.log"; exit 1; }; \
 		if env $(grade150_check_env) BUILD=$(GRADE_BUILD) CHECK_ODB=$$out.odb \
 			openroad -exit -no_splash -no_init flow/floorplan_check.tcl > $$out.log 2>&1; then \
+			echo "$$rule: the check passed a faulty design"; exit 1; \
+		fi; \
+		grep "^FAIL $$rule " $$out.log || { echo "$$rule: the check failed on another rule"; exit 1; }; \
+	done
+	@test -n "$(grade150_spare_faults)" || { echo "spare cells: no faults in tests/spare"; exit 1; }
+	@for case in $(grade150_spare_faults); do \
+		rule=spare_$$(basename $$case .tcl | sed 's/^fault_//'); \
+		out=$(GRADE_BUILD)/floorplan_faults/$$rule; \
+		CHECK_IN=$(GRADE_BUILD)/4_place.odb CHECK_ODB=$$out.odb \
+			openroad -exit -no_splash -no_init $$case > $$out.edit.log 2>&1 \
+			|| { echo "$$rule: the edit failed, see $$out.edit.log"; exit 1; }; \
+		if BUILD=$(GRADE_BUILD) CHECK_ODB=$$out.odb openroad -exit -no_splash -no_init flow/spare_check.tcl > $$out.log 2>&1; then \
 			echo "$$rule: the check passed a faulty design"; exit 1; \
 		fi; \
 		grep "^FAIL $$rule " $$out.log || { echo "$$rule: the check failed on another rule"; exit 1; }; \
