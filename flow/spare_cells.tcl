@@ -148,15 +148,18 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# the free site run within reach of a point that fits a cell nearest to it
-proc free_spot {width x y reach} {
+# the free site run within reach of a point, and within bounds, that fits a
+# cell nearest to it
+proc free_spot {width x y reach bounds} {
     global rows taken row_height site_width
+    lassign $bounds x0 y0 x1 y1
     set best ""
     foreach row $rows {
         set box [$row getBBox]
         set row_y [$box yMin]
         set dy [expr {abs($row_y + $row_height / 2 - $y)}]
-        if {$dy > $reach || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach} {
+        if {$dy > $reach || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach
+            || $row_y < $y0 || $row_y + $row_height > $y1} {
             continue
         }
         set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
@@ -166,8 +169,8 @@ proc free_spot {width x y reach} {
             if {$high <= $start && $low < [$box xMax]} {
                 continue
             }
-            set left [expr {[$box xMin] + ($start - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
-            set right [expr {[$box xMin] + (min($low, [$box xMax]) - $width - [$box xMin]) / $site_width * $site_width}]
+            set left [expr {[$box xMin] + (max($start, $x0) - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
+            set right [expr {[$box xMin] + (min($low, [$box xMax], $x1) - $width - [$box xMin]) / $site_width * $site_width}]
             if {$left <= $right} {
                 set want [expr {[$box xMin] + round(($x - $width / 2.0 - [$box xMin]) / $site_width) * $site_width}]
                 set spot [expr {min(max($want, $left), $right)}]
@@ -185,11 +188,11 @@ proc free_spot {width x y reach} {
     return $best
 }
 
-proc place_near {inst x y} {
+proc place_near {inst x y bounds} {
     global taken dbu
     set width [[$inst getMaster] getWidth]
     for {set reach [expr {20 * $dbu}]} {$reach <= 160 * $dbu} {set reach [expr {2 * $reach}]} {
-        set spot [free_spot $width $x $y $reach]
+        set spot [free_spot $width $x $y $reach $bounds]
         if {$spot ne ""} {
             lassign $spot row left
             set row_y [[$row getBBox] yMin]
@@ -209,11 +212,26 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# clocked area
+# A spare flop stays within the box of the cells that clk drives directly.
+# One beyond it stretches the tree builder's grid: on release 1.3's
+# placement the flops of the six islands at the east region's ends did so,
+# and release 1.2's SRAM clocks then found no early branch with room, only
+# 0.15 ns ahead of their leaves instead of 0.8 ns, for 340 more hold cells.
+set clock_net [[scan::port clk] getNet]
+set boxes {}
+foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend boxes [[$iterm getInst] getBBox]
+    }
+}
+set clocked [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+
 # islands
 # Cells go in from the widest, each on the free sites nearest its grid
 # point. Every gate input and the flop's D share low ties, eight loads to a
 # tie as the flow's tie rule has it, and the flop's reset has a high tie.
-set clock_net [[scan::port clk] getNet]
 set islands {}
 set gates {}
 set flops {}
@@ -264,7 +282,12 @@ foreach point $grid {
 
     foreach inst [lsort -command {apply {{a b} {
         expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $members] {
-        place_near $inst $x $y
+        if {$inst ne $flop} {
+            place_near $inst $x $y [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+            continue
+        }
+        lassign $clocked x0 y0 x1 y1
+        place_near $flop [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}] $clocked
     }
     lappend islands [list $tag $region $x $y $members]
 }
@@ -525,15 +548,22 @@ set out [open $reports/spares.rpt w]
 puts $out [format "grid pitch %.2f um (east region %.2f um), lines through x %.2f um and y %.2f um" \
     [expr {$pitch / $dbu}] [expr {$pitch / 2 / $dbu}] [expr {double($origin_x) / $dbu}] [expr {double($origin_y) / $dbu}]]
 puts $out ""
+puts $out "centres are those of the gates and ties, and the flops stand as listed below"
 puts $out [format "%-6s %-12s %9s %9s %9s %9s  %s" island region "grid x" "grid y" "centre x" "centre y" cells]
 set per_region {}
 set cells {}
 foreach entry $islands {
     lassign $entry tag region x y members
-    set x0 [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] xMin}]]
-    set y0 [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] yMin}]]
-    set x1 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]]
-    set y1 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] yMax}]]
+    set boxes {}
+    foreach inst $members {
+        if {[$inst findITerm SCD] eq "NULL"} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
     set mix {}
     foreach inst $members {
         dict incr mix [string map {sg13g2_ ""} [[$inst getMaster] getName]]
@@ -552,11 +582,13 @@ puts $out [format "spare cells  %d, %.2f%% of %d placed cells, and %d ties" $spa
 puts $out [format "by cell      %s" [join [lmap {master count} $cells {format "%s %d" $master $count}] ", "]]
 puts $out [format "moved        %d existing cells, %d spare cells by legalization" $moved $spares_moved]
 puts $out ""
-puts $out [format "%-20s %5s %9s %7s" flop chain position length]
+puts $out [format "%-20s %9s %9s %5s %9s %7s" flop "x um" "y um" chain position length]
 foreach entry $flops {
-    set name [[lindex $entry 0] getName]
-    lassign [dict get $positions $name] index position length
-    puts $out [format "%-20s %5d %9d %7d" $name $index $position $length]
+    set flop [lindex $entry 0]
+    lassign [centre $flop] x y
+    lassign [dict get $positions [$flop getName]] index position length
+    puts $out [format "%-20s %9.2f %9.2f %5d %9d %7d" [$flop getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        $index $position $length]
 }
 puts $out ""
 puts $out [format "%-6s %7s %7s" chain before after]

@@ -126,7 +126,7 @@ proc region_at {x y} {
 # The grid is the one that the spare cell script kept on the block. It must
 # run through the middle of the west strip and of channel S, its pitch must
 # divide the distance between channels S and N, and each of its points
-# holds one island within 20 um in x and y.
+# holds one island, whose gates and ties centre within 20 um in x and y.
 set tolerance [expr {20 * $dbu}]
 set kept {}
 foreach name {spare_grid_pitch spare_grid_x spare_grid_y} {
@@ -163,7 +163,12 @@ if {[dict size $kept] != 3} {
 
     set centres {}
     dict for {island members} $islands {
-        set boxes [lmap inst $members {$inst getBBox}]
+        set boxes {}
+        foreach inst $members {
+            if {[$inst findITerm SCD] eq "NULL"} {
+                lappend boxes [$inst getBBox]
+            }
+        }
         set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]) / 2.0}]
         set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / 2.0}]
         dict set centres $island [list $x $y]
@@ -285,8 +290,19 @@ result spare_outputs [expr {[llength $gates] > 0 && [llength $driving] == 0}] \
     "[llength $gates] gate outputs, [llength $driving] driving a load [lrange $driving 0 4]"
 
 # flops
-# A spare flop is clocked from clk, holds D low and its reset high, and
-# shifts under the scan enable that every scan flop takes.
+# A spare flop is clocked from clk, holds D low and its reset high, shifts
+# under the scan enable that every scan flop takes, and stands within the
+# box of the other flops that clk drives through buffers alone, so that it
+# leaves the clock tree's extent as it was.
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]
+        && [port_behind [[$inst findITerm CLK] getNet]] eq "clk"} {
+        lappend boxes [$inst getBBox]
+    }
+}
+set clocked [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
 set wrong {}
 foreach inst $flops {
     set pins {}
@@ -302,12 +318,17 @@ foreach inst $flops {
     if {[port_behind [[$inst findITerm SCE] getNet]] ne "scan_enable"} {
         lappend pins SCE
     }
+    set box [$inst getBBox]
+    lassign $clocked x0 y0 x1 y1
+    if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+        lappend pins place
+    }
     if {[llength $pins] > 0} {
         lappend wrong "[plain [$inst getName]] [join $pins /]"
     }
 }
 result spare_flops [expr {[llength $flops] > 0 && [llength $wrong] == 0}] \
-    "[llength $flops] flops, [llength $wrong] not on clk, scan_enable and their ties [lrange $wrong 0 2]"
+    "[llength $flops] flops, [llength $wrong] off clk, scan_enable, their ties or the clocked area [lrange $wrong 0 2]"
 
 # chains
 # Each chain is followed from its scan input through scan data pins, lockup
