@@ -13,9 +13,8 @@ foreach inst [$block getInsts] {
 }
 
 # regions
-# The floorplan sets no odb region or group. Its regions are the spaces
-# that the SRAM rows and columns leave: the west strip, the three bands
-# between the macro rows and the east region.
+# The floorplan sets no odb region or group, so the regions are read from
+# the spaces that the SRAM rows and columns leave.
 if {[llength [$block getRegions]] > 0 || [llength [$block getGroups]] > 0} {
     error "spare cells: the database holds placement regions or groups, which the islands do not honour"
 }
@@ -123,8 +122,7 @@ odb::dbDoubleProperty_create $block spare_grid_x $origin_x
 odb::dbDoubleProperty_create $block spare_grid_y $origin_y
 
 # free sites
-# Each placed cell and each soft blockage (the streets) takes its span of
-# every row that it covers.
+# The soft blockages of the streets count as taken.
 set rows [$block getRows]
 set row_height [[[lindex $rows 0] getSite] getHeight]
 set site_width [[[lindex $rows 0] getSite] getWidth]
@@ -229,9 +227,6 @@ set clocked [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::ma
     [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
 
 # islands
-# Cells go in from the widest, each on the free sites nearest its grid
-# point. Every gate input and the flop's D share low ties, eight loads to a
-# tie as the flow's tie rule has it, and the flop's reset has a high tie.
 set islands {}
 set gates {}
 set flops {}
@@ -262,6 +257,7 @@ foreach point $grid {
         }
     }
 
+    # ties, eight loads each at most
     for {set n 1} {($n - 1) * 8 < [llength $low_pins]} {incr n} {
         set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_${tag}_tielo_$n]
         set net [odb::dbNet_create $block spare_${tag}_low_$n]
@@ -280,6 +276,7 @@ foreach point $grid {
     lappend members $tie
     incr ties
 
+    # placement, widest first
     foreach inst [lsort -command {apply {{a b} {
         expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $members] {
         if {$inst ne $flop} {
@@ -424,6 +421,8 @@ foreach entry $flops {
     if {$best eq ""} {
         error "spare cells: no clk chain link for [$spare getName]"
     }
+
+    # splice
     lassign $best distance index position
     set next [lindex [dict get $chains $index] $position 1]
     set sink [$next findITerm SCD]
@@ -484,7 +483,6 @@ dict for {index planned} $reported {
 close $out
 
 # legal placement
-# Every other cell is locked, so that none of them moves.
 set locked {}
 set before {}
 foreach inst [$block getInsts] {

@@ -290,10 +290,8 @@ result spare_outputs [expr {[llength $gates] > 0 && [llength $driving] == 0}] \
     "[llength $gates] gate outputs, [llength $driving] driving a load [lrange $driving 0 4]"
 
 # flops
-# A spare flop is clocked from clk, holds D low and its reset high, shifts
-# under the scan enable that every scan flop takes, and stands within the
-# box of the other flops that clk drives through buffers alone, so that it
-# leaves the clock tree's extent as it was.
+# A spare flop must also stand within the box of the other flops that clk
+# drives through buffers alone: one beyond it reshapes the clock tree.
 set boxes {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]
@@ -331,10 +329,9 @@ result spare_flops [expr {[llength $flops] > 0 && [llength $wrong] == 0}] \
     "[llength $flops] flops, [llength $wrong] off clk, scan_enable, their ties or the clocked area [lrange $wrong 0 2]"
 
 # chains
-# Each chain is followed from its scan input through scan data pins, lockup
-# latches and buffers to its scan output. A spare must sit on a clk chain
-# between two flops that clk drives through buffers alone, so never at
-# either end nor beside a lockup latch or a gated branch.
+# A spare must sit on a clk chain between two flops that clk drives through
+# buffers alone, so never at either end nor beside a lockup latch or a
+# gated branch.
 proc scan_sinks {net} {
     set found {}
     foreach port [$net getBTerms] {
