@@ -62,7 +62,7 @@ set others 0
 foreach inst [$block getInsts] {
     if {[regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> island kind]} {
         dict lappend islands $island $inst
-    } elseif {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    } elseif {![[$inst getMaster] isBlock] && ![[$inst getMaster] isFiller] && [$inst isPlaced]} {
         incr others
     }
 }
