@@ -26,8 +26,10 @@ grade150_script_7_eco := compact_eco
 grade150_script_8_final := 8_final
 grade150_script = $(grade150_script_$(1))
 # Release 1.4 adds the spare cells to the placed database in the placement
-# rule, after the released script.
+# rule, after the released script, and recovers power once the tree stage
+# has closed timing.
 grade150_then_4_place := spare_cells
+grade150_then_5_cts := power_recovery
 grade150_then = $(addprefix flow/,$(addsuffix .tcl,$(grade150_then_$(1))))
 # The stages read only the functional SDC, and the hash names it alone. The
 # grade's own shift SDC is read by the views and sign-off.
