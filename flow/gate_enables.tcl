@@ -25,25 +25,14 @@ if {[llength $gates] == 0} {
     error "gate_enables: no clock gates in $design"
 }
 
-# A database with a tree is timed with propagated clocks. Without one, each
-# gate's clock pin is set early by the lead that its own branch gives it
-# after the tree, which ideal clocks cannot show.
-set buffered 0
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]]} {
-        set buffered 1
-        break
-    }
-}
-if {$buffered} {
-    set ::clock_tree_built 1
-}
-read_sdc $sdc
+# Without a tree, each gate's clock pin is set early by the lead that its
+# own branch gives it after the tree, which ideal clocks cannot show.
+source $flow/tree_clocks.tcl
+set buffered [read_sdc_for_tree $block $sdc]
 source $flow/rc.tcl
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 if {$buffered} {
-    set_propagated_clock [all_clocks]
     set basis "propagated clocks"
 } else {
     foreach gate $gates {

@@ -12,24 +12,9 @@ read_liberty -corner slow $cell_lib(slow)
 read_liberty -corner slow $sram_lib(slow)
 read_db $design
 
-# A database with a clock tree is timed with propagated clocks, and its port
-# budgets count from the mean clock arrival. One without a tree is timed with
-# ideal clocks, as its stage was.
+source $flow/tree_clocks.tcl
 set block [ord::get_db_block]
-set buffered 0
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]]} {
-        set buffered 1
-        break
-    }
-}
-if {$buffered} {
-    set ::clock_tree_built 1
-}
-read_sdc $sdc
-if {$buffered} {
-    set_propagated_clock [all_clocks]
-}
+set buffered [read_sdc_for_tree $block $sdc]
 source $flow/rc.tcl
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

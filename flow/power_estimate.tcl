@@ -10,22 +10,8 @@ set report $::env(POWER_REPORT)
 read_liberty $cell_lib(typ)
 read_liberty $sram_lib(typ)
 read_db $design
-set block [ord::get_db_block]
-
-set buffered 0
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]]} {
-        set buffered 1
-        break
-    }
-}
-if {$buffered} {
-    set ::clock_tree_built 1
-}
-read_sdc $sdc
-if {$buffered} {
-    set_propagated_clock [all_clocks]
-}
+source $flow/tree_clocks.tcl
+read_sdc_for_tree [ord::get_db_block] $sdc
 source $flow/rc.tcl
 estimate_parasitics -placement
 
