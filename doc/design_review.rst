@@ -379,3 +379,70 @@ earlier releases and the existing pipeline (S1 to S3).
        which did.
      - the model's event cycles and the bench's processing figure of 418
        cycles against the bound of 424
+
+Release 1.4
+-----------
+
+The plan of release 1.4, the grade's production revision with its power
+recovered and spare cells in its base, was reviewed once, by reading,
+across ordinary operation, mode changes and the budgets (P1 to P5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Spare flops placed after global placement are in the database that
+       the floorplan and scan check reads. A plain flop breaks full scan,
+       and a scan flop on no chain breaks the chain coverage.
+     - serious
+     - The spare flops are scan flops clocked by ``clk``, with D tied low,
+       each spliced into the nearest ``clk`` chain between two
+       free-running flops, and the scan description lists them.
+     - flow/spare_check.tcl in ``make check-floorplan-grade150`` with its
+       seven planted faults, the scan flush through every chain
+       (``check-scan``), and sign-off's constraint and equivalence checks
+       on the final layout
+   * - P2
+     - A gate enable timed at placement with ideal clocks misses the gate's
+       own lead of 0.6 to 0.74 ns, and a pad moved behind the walk table's
+       gates would take the binding class below zero.
+     - serious
+     - Every new enable is timed at placement with the gate clock pins
+       0.74 ns early and after the tree with propagated clocks, and needs
+       +0.35 ns. The walk table's branches keep release 1.3's feed.
+     - flow/gate_enables.tcl (``make grade150-gate-enables``) in r24 and
+       r25, and sign-off setup at slow
+   * - P3
+     - Holding the banks' ``read_data`` would hold the capture add's
+       addend, and an enable from the PROCESSING state would miss the
+       read-back's last loads after processing ends.
+     - serious
+     - ``read_data`` stays free-running. The sums load on their own valid
+       tags, and every enable is a load condition or a stage valid.
+     - the locked bench's workload and random runs, and the planted fault
+       readback_hold_late, which ``random`` catches
+   * - P4
+     - The result registers wait on back-pressure for any number of
+       cycles, so a gate opened for the processing window shuts before
+       ``res_ready`` rises.
+     - serious
+     - ``hold_*`` load on ``composed``, the delay stages from the walk
+       start to ``composed``, and the output registers' clock opens while
+       the hold stage is full, with ``move`` kept as their load.
+       ``composed``, ``hold_full`` and ``res_valid`` stay ungated.
+     - the locked bench's backpressure run, and the planted fault
+       result_gated_by_window, which it catches
+   * - P5
+     - The SRAMs offer nothing, since their enables are already qualified,
+       and the workload's split of cycles was wrong.
+     - minor
+     - The SRAM row is dropped and the banks' stages were added as a
+       candidate. The power is measured by unit and kind first.
+     - r23 (by unit, kind and phase) and sign-off's power figure on r24
+       and r25

@@ -491,3 +491,22 @@ the write. ``reg_ack`` still rises at most 6 ``cfg_clk`` cycles plus 4
 clock, and a request can still be taken up to 3 ``clk`` cycles after
 ``cfg_rst_n`` asserts. ID reads 0x5446_0303 (revision 3), so that software
 can tell the grade from release 1.1.
+
+Release 1.4, the grade's production revision
+--------------------------------------------
+
+Release 1.4 replaces release 1.3 as the 150 MHz grade. Its pins, clocks,
+register map, register port timing, reset windows and the cycle of every
+event are release 1.3's, including processing start in P + 11, bank
+release in P + 388, ``res_valid`` in P + 418 and an ABORT that ends a
+measurement up to P + 9. Seen from the ports and registers, it differs from
+release 1.3 only in the ID:
+
+* ID reads 0x5446_0304 (revision 4) in place of 0x5446_0303.
+
+The revision draws less power on the same workload, because the stages of
+the peak finders, the read-back, the interpolator, the walk and the result
+load only on their own valids behind clock gates, and its base holds spare
+cells for a later metal-only fix. The spare flops sit on the ``clk`` scan
+chains, so those chains and the shift are longer than in release 1.3, and the
+integration notes give their lengths. Nothing else at the pins changes.

@@ -845,3 +845,192 @@ unit's state to the walk table's clock gates 1 mm away) is the class that
 binds after extraction. It cannot take a register without splitting the
 access, so it is left to the repair stage, which closed it at +0.041 ns
 in run r20.
+
+Release 1.4, the grade's production revision
+--------------------------------------------
+
+Release 1.4 is the 150 MHz grade's production revision. It keeps release
+1.3's function, event cycles, register port timing, pins, outline, clocks,
+modes, corners and limits, and replaces release 1.3 in the grade's
+configuration (``make grade150``, ``make signoff-grade150``, views/150mhz).
+Its power on the workload must be at most 101.1 mW, release 1.1's figure at
+137 MHz, and its base holds spare cells for a later fix in the metal layers
+alone. ID reads 0x5446_0304 (revision 4). The locked bench, release 1.1's
+patches and the grade's cases patch are unchanged. grade150/model.patch
+changes in its ID line only, and grade150/rtl.patch carries the ID and the
+clock gates below. Release 1.3 stays buildable from its release commit
+8026f45.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run r23 split release 1.3's sign-off power (run r21, 111.6 mW at the
+typical corner on the workload) by kind and by unit. The tables are
+runs/r23_power_units.rst and runs/r23_power_phases.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Kind
+     - mW
+     - Notes
+   * - SRAM
+     - 46.1
+     - enables already qualified, nothing to recover
+   * - Clock network
+     - 25.2
+     - 1,351 tree buffers, 49 gates, the clock pins' load
+   * - Registers
+     - 32.1
+     - 6.1 uW a free-running flop with a still output, plus 9.8 uW per
+       toggle per cycle
+   * - Combinational
+     - 8.2
+     - 
+
+A flop whose clock stops saves its own 6.1 uW and about 4.3 uW of leaf
+buffer, about 10.4 uW in all, plus whatever its data and the logic behind
+it stop toggling. Outside the SRAMs the banks (11.9 mW of registers), the
+read-back (7.0 mW), the two peak finders (9.2 mW), the result, the
+interpolator and the walk (3.2 mW together) draw the most. Capture takes
+79.4% of the workload's 25,776 cycles, configuration 13.0%, processing
+7.3% and waiting 0.2%, counted from the capture unit's state.
+
+Measures
+~~~~~~~~
+
+Each stage below loads only on its own valid or load condition, never on a
+window of a phase, behind the clock gate wrapper (``tof_clock_gate``,
+sg13g2_slgcp_1 with ``scan_mode`` on its test enable). Every gate covers at
+least eight flops. The banks' ``read_data`` stays free-running, because it
+is also the capture add's addend and ends the SRAM read path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 24 18
+
+   * - Unit
+     - Registers
+     - Gate enable
+     - Expected (r23)
+   * - Peak finders
+     - ``sum_row`` and ``sum_data``, the scalers' shift stage and
+       ``shifted_row``, ``scaled_*``, ``best_*``, ``peak_*``
+     - ``fin_valid`` (the final shot's rows), then each stage valid
+     - 7.0 mW
+   * - Read-back
+     - ``ref_rd_row`` and ``ref_tag_1``, the target's pair, ``ref_sum``,
+       ``tgt_sum``, ``ref_out``, ``fetch``
+     - ``ref_req``, ``tgt_req``, ``ref_valid[2]`` and a new ``tgt_valid[2]``,
+       ``ref_valid[3]`` and ``tgt_valid[3]``
+     - 4.6 mW
+   * - Interpolator
+     - ``difference``, ``divisor``; ``remainder``, ``quotient``;
+       ``fraction``
+     - ``start``; steps running; the last step
+     - 1.8 mW
+   * - Walk
+     - ``position``, ``base``; ``next_entry``; ``slope``; the partial
+       products; ``product``; ``walk``
+     - ``start``; ``start_delayed``; a reset stage-valid chain
+     - 1.4 mW
+   * - Result
+     - ``coarse`` to ``delay``; ``hold_*``; ``res_*``
+     - set by ``walk_start`` and cleared by ``composed``; ``composed``;
+       ``hold_full``, with ``move`` kept as the load
+     - 2.3 mW
+
+The output registers' clock opens while the hold stage is full rather
+than on ``move`` itself, because ``move`` depends on ``res_ready``, whose
+3.65 ns input budget leaves no room for the gate's early clock.
+``composed``, ``hold_full`` and ``res_valid`` stay ungated. The SHOTS copies
+of the staged scalers stay on the free clock, so that they are current when
+their stage opens. The measures add 28 gates to release 1.3's 49.
+
+Three candidates were dropped. Gating the banks' sample, add and write
+stages saves about 2.4 mW, since those stages are busy in 79% of cycles,
+and their enables would sit on the capture valids beside the SRAM read
+path. Sizing the leaf clock buffers down (about 5.8 mW in r23's estimate)
+would touch release 1.3's tree schedule, the SRAM clock leads and the
+walk table's feed, which the binding class depends on. Downsizing logic
+cells with slack saves under 0.3 mW, because only 403 cells above the
+smallest drive are off the clock and they draw 0.59 mW in all. The flow
+still runs a power recovery stage, described below.
+
+Held values
+~~~~~~~~~~~
+
+A held register must not hold a value that a later cycle reads as new.
+These cases are each run by the locked bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Bench sections
+   * - The final shot's first row reaches the peak finders
+     - ``workload``, ``corner_target_index_0``, ``corner_reference_index_0``
+   * - The correlation's last passes (reads at steps 375 to 377 load the
+       sums at 379 to 381)
+     - ``corner_lag_plus_16``, ``corner_target_index_1023``, ``random``
+   * - A result held under back-pressure while the next is composed
+     - ``backpressure_three``, ``single_backpressure``
+   * - A single-shot measurement
+     - ``single_ready``, ``single_backpressure``
+   * - ABORT in mid-window
+     - ``registers_abort``, ``registers_abort_final_*``
+   * - Reset in mid-window
+     - ``reset_compute_traffic``, ``reset_minimum_*``
+
+Two planted faults check the bench against the review's findings: the
+reference sums loading a cycle after their valid (readback_hold_late,
+caught by ``random``) and the output registers gated by the compose window
+(result_gated_by_window, caught by ``backpressure``). The same fault on
+the target sums is not caught, because the first target read of a
+processing run is the prefetch of the first pass, whose samples no lane
+uses with three lanes.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the placed cells are spares, in islands on a square grid over
+the standard-cell rows. flow/spare_cells.tcl finds the regions from the
+SRAM boxes and the rows from the database, lays grid lines through the
+middle of the west strip and of both channels at a pitch of 323.82 um,
+and halves the pitch in the east region (register port, register file,
+walk table, result), where a functional fix is most likely. That gives 47
+islands, 27 of them in the east region. Each island holds two NAND2, two
+NOR2, two inverters, one MUX2, one AOI21, one XOR2, one buffer (all of
+drive 1) and one scan flop with reset (sg13g2_sdfrbpq_1). The gates' inputs
+are tied low, at most eight loads a tie, their outputs are open, and they
+carry dont_touch.
+
+The spare flops are left free of dont_touch, since the tree builder stops
+on a fixed flop. Each is clocked by ``clk``, with D tied low and RESET_B
+tied high, takes the scan enable of its neighbours, and is spliced into the
+nearest ``clk`` chain between two free-running flops, so full scan holds
+with no exception and a later fix uses a flop that is already clocked and
+scanned. A spare flop stays inside the box of the cells that ``clk``
+drives directly, because flops beyond it moved the tree's branches and left
+the SRAM clocks without their early leaves (0.13 to 0.17 ns ahead of their
+capture registers in place of 0.6 to 0.9 ns). The script runs after the
+released placement script in the grade's placement rule, moves no existing
+cell, and writes reports/4_place/spares.rpt, from which ``make
+grade150-integration-tables`` generates doc/spare_cells_150mhz.rst.
+flow/spare_check.tcl holds the placed database to these rules in ``make
+check-floorplan-grade150``.
+
+Flow
+~~~~
+
+The grade's flow is release 1.3's with two scripts added. flow/spare_cells.tcl
+follows flow/4_place.tcl in the placement rule, and flow/power_recovery.tcl
+follows flow/compact_cts.tcl in the tree rule. Power recovery downsizes
+cells only where their paths keep 0.6 ns of setup slack at slow, since
+extraction read long nets with weak drivers up to 0.37 ns slower than the
+placement estimate in run r21, and then repairs hold as the tree stage
+does. The tree keeps release 1.3's schedule, the walk table's feed and the
+skew and insertion aims (0.333 and 2 ns). The stage hashes name only the
+functional SDC, which is all that the stages read.

@@ -26,6 +26,7 @@ signoff-grade150-run: $(GRADE_BUILD)/8_final.odb $(GRADE_BUILD)/1_synth.v grade1
 grade150-integration-tables: $(GRADE_BUILD)/8_final.odb grade150-root
 	$(grade150_make) views
 	python3 flow/integration_tables.py $(GRADE_BUILD) $(grade150_integration_tables) $(grade150_power_sources)
+	python3 flow/spare_table.py $(GRADE_BUILD)/reports/4_place/spares.rpt doc/spare_cells_150mhz.rst
 
 # IR feed points on the grade's TopMetal1 straps, written into the sign-off
 # configuration and committed with it

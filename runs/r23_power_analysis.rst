@@ -1,5 +1,5 @@
-r23: where release 1.3's power goes (draft)
-============================================
+r23: where release 1.3's power goes
+===================================
 
 Run r23 splits the 111.63 mW that run r21's sign-off measured on the
 workload at the typical corner by unit and by kind, measures each unit's
@@ -126,7 +126,7 @@ rows above it leave.
    * - banks' sample, add and write stages and input registers
      - 865 x 10.38 uW x 0.206, plus 3.84 mW x 0.126 and 0.40 mW x 0.206
      - 2.4
-     - keep, last of the gates
+     - drop, see below
    * - interpolator on its stage valids
      - 142 x 10.38 uW x 0.998, plus 0.28 mW
      - 1.75
@@ -144,17 +144,29 @@ rows above it leave.
        after the gates (3.9) and the 8.7 pF they present to the upper tree
        (1.9)
      - 5.8
-     - keep
+     - drop, see below
    * - cell downsizing after closure
      - the 403 non-clock cells above the smallest drive draw 0.59 mW in all
      - under 0.3
      - drop
 
-The kept rows add to about 25 mW against the 10.5 mW needed, so the goal
-does not rest on any single measure. Peak finders, read-back and the clock
-buffers alone give about 17 mW. Gating the peak finders' and read-back's
+The gated rows (peak finders, read-back, interpolator, walk, result) add
+to about 17 mW against the 10.5 mW needed, and the banks and the leaf
+buffers would bring about 8 mW more. Gating the peak finders' and read-back's
 downstream stages on their valids as well would add about 3.9 and 2.8 mW
 (399 and 288 flops), which the plan does not list.
+
+Decision
+--------
+
+The five gated measures were built first (grade150/rtl.patch, commit
+5c0756e), and trial r24 measured 88.1 mW at sign-off, 23.5 mW below
+release 1.3. The banks' gates were then dropped, because they would add
+enables beside the SRAM read path for 2.4 mW that the goal does not need.
+The leaf sizing was dropped too, because it would rebuild release 1.3's
+tree, whose SRAM clock leads and walk table feed hold the binding class.
+Cell downsizing stays as the flow's power recovery stage, which needs no
+RTL and keeps a margin for extraction, and is expected to give little.
 
 Not done
 --------
