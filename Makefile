@@ -71,9 +71,10 @@ check-function:
 	signoff run signoff/tof_ranging.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 # The README's test command. Every step runs, and the closing line counts
-# those that passed and failed.
-ci_steps := check-function check-function-eco place check-early check-floorplan check-floorplan-faults \
-	compact-place check-early-compact check-floorplan-compact check-floorplan-compact-faults check-sram-bands-fault \
+# those that passed and failed. The frozen releases 1.0 and 1.2 keep their
+# function checks here, and their placement steps run with their sign-off,
+# since CI took 21.6 minutes with them (r25).
+ci_steps := check-function check-function-eco \
 	check-function-grade150 grade150-place check-early-grade150 check-floorplan-grade150 check-floorplan-grade150-faults
 
 ci:

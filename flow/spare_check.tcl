@@ -290,12 +290,14 @@ result spare_outputs [expr {[llength $gates] > 0 && [llength $driving] == 0}] \
     "[llength $gates] gate outputs, [llength $driving] driving a load [lrange $driving 0 4]"
 
 # flops
-# A spare flop must also stand within the box of the other flops that clk
-# drives through buffers alone: one beyond it reshapes the clock tree.
+# A spare flop must also stand within the box of the other cells whose
+# clock pin clk drives through buffers alone, flops and clock gates, which
+# are the tree builder's sinks: one beyond it reshapes the clock tree.
 set boxes {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]
-        && [port_behind [[$inst findITerm CLK] getNet]] eq "clk"} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && ![string match spare_* [$inst getName]]
+        && [port_behind [$clock_pin getNet]] eq "clk"} {
         lappend boxes [$inst getBBox]
     }
 }
