@@ -52,12 +52,12 @@ fails = "bench:run/test=strobes"
 # hold released late, and result registers gated by a processing window
 [[fault]]
 name = "readback_hold_late"
-build = "make -f flow/grade150_source.mk grade150-source BUILD=$build && patch -d $build/grade150/src -p1 -F0 --forward --batch < tests/cases/faults/readback_hold_late.patch"
+build = "make -f flow/grade150_source.mk grade150-source BUILD=$build && patch -d $build/grade150/src -p1 -F0 --forward --batch < tests/grade150/readback_hold_late.patch"
 fails = "bench:run/test=random"
 
 [[fault]]
 name = "result_gated_by_window"
-build = "make -f flow/grade150_source.mk grade150-source BUILD=$build && patch -d $build/grade150/src -p1 -F0 --forward --batch < tests/cases/faults/result_gated_by_window.patch"
+build = "make -f flow/grade150_source.mk grade150-source BUILD=$build && patch -d $build/grade150/src -p1 -F0 --forward --batch < tests/grade150/result_gated_by_window.patch"
 fails = "bench:run/test=backpressure"
 
 # clock tree aims at the grade's period, and the block's share of the drop
