@@ -140,6 +140,68 @@ close $late
 set early [open $build/early/tof_ranging_${corner}_narrowed.lib]
 set early_lines [split [read $early] \n]
 close $early
+
+# timing groups of each pin, keyed by related pin and type, as line ranges
+proc timing_groups {lines} {
+    set groups {}
+    set pin ""
+    set start -1
+    set index 0
+    foreach line $lines {
+        if {$start < 0} {
+            regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+            if {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+                set start $index
+                set depth 0
+                set related ""
+                set type ""
+            }
+        }
+        if {$start >= 0} {
+            if {$related eq ""} {
+                regexp {^\s*related_pin\s*:\s*"([^"]*)"} $line -> related
+            }
+            if {$type eq ""} {
+                regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+            }
+            incr depth [regexp -all {\{} $line]
+            incr depth -[regexp -all {\}} $line]
+            if {$depth == 0} {
+                dict lappend groups $pin [list "$related $type" $start $index]
+                set start -1
+            }
+        }
+        incr index
+    }
+    return $groups
+}
+
+# The two sessions may write a pin's timing groups in another order, as for
+# an input timed against both clocks. The narrowed model's groups are put in
+# the late model's order, and a model in the same order is left as it is.
+set late_groups [timing_groups $late_lines]
+dict for {pin groups} [timing_groups $early_lines] {
+    if {![dict exists $late_groups $pin]} {
+        continue
+    }
+    set by_key {}
+    foreach group $groups {
+        lassign $group key first last
+        dict set by_key $key [lrange $early_lines $first $last]
+    }
+    set first [lindex $groups 0 1]
+    set last [lindex $groups end 2]
+    set ordered {}
+    foreach group [dict get $late_groups $pin] {
+        set key [lindex $group 0]
+        if {[dict exists $by_key $key]} {
+            lappend ordered {*}[dict get $by_key $key]
+        }
+    }
+    if {[dict size $by_key] == [llength $groups] && [llength $ordered] == $last - $first + 1} {
+        set early_lines [lreplace $early_lines $first $last {*}$ordered]
+    }
+}
 if {[llength $late_lines] != [llength $early_lines]} {
     error "views: the late and the narrowed model of $corner differ in length"
 }
