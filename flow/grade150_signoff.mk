@@ -1,6 +1,6 @@
-# views and sign-off of release 1.3, with release 1.2's rules run on the
+# views and sign-off of the grade, with release 1.2's rules run on the
 # grade's folder
-grade150_make = $(MAKE) --no-print-directory -f flow/grade150_handoff.mk BUILD=$(GRADE_BUILD) EARLY_VIEWS=1 \
+grade150_make = VIEW_ARC_ORDER=sorted $(MAKE) --no-print-directory -f flow/grade150_handoff.mk BUILD=$(GRADE_BUILD) EARLY_VIEWS=1 \
 	SCAN_CHAINS=$(GRADE_BUILD)/reports/4_place/scan_chains.rpt RTL_DIR=$(GRADE_SRC)/rtl XPROP_ARGS=+id=54460304 \
 	VIEWS_DIR=views/150mhz LOOP_REPORT=runs/accumulate_loop_150mhz.rpt SIGNOFF_CONFIG=signoff/tof_ranging_150mhz.toml \
 	SIGNOFF_BUILD=$(BUILD)

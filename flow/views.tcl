@@ -103,44 +103,6 @@ if {$view eq $corner} {
 }
 read_spef $views/tof_ranging_$corner.spef
 
-# functional constraints
-# write_timing_model adds a clock port's driving cell to every arc of the
-# model, so the clock ports are left undriven here.
-rename set_driving_cell set_driving_cell_on_ports
-proc set_driving_cell {args} {
-    set free [all_inputs -no_clocks]
-    set driven {}
-    foreach port [lindex $args end] {
-        if {$port in $free} {
-            lappend driven $port
-        }
-    }
-    set_driving_cell_on_ports {*}[lrange $args 0 end-1] $driven
-}
-set ::clock_tree_built 1
-read_sdc [file dirname $flow]/constraints/func.sdc
-set_propagated_clock [all_clocks]
-
-# A set_load after the first read is timed only once the SPEF is read again.
-read_spef $views/tof_ranging_$corner.spef
-
-if {$view eq $corner} {
-    write_timing_model -library_name tof_ranging_$view -cell_name tof_ranging $views/tof_ranging_$view.lib
-    exit
-}
-write_timing_model -library_name tof_ranging_$view -cell_name tof_ranging $build/early/tof_ranging_${corner}_narrowed.lib
-
-# The early view takes the narrowed model's port capacitances and clock to
-# output arcs, and keeps the late view's setup and hold arcs and clock tree
-# paths. Hold is worst with the late capture clock against the early data,
-# which the narrowed session would time early as well.
-set late [open $views/tof_ranging_$corner.lib]
-set late_lines [split [read $late] \n]
-close $late
-set early [open $build/early/tof_ranging_${corner}_narrowed.lib]
-set early_lines [split [read $early] \n]
-close $early
-
 # timing groups of each pin, keyed by related pin and type, as line ranges
 proc timing_groups {lines} {
     set groups {}
@@ -175,6 +137,71 @@ proc timing_groups {lines} {
     }
     return $groups
 }
+
+# A pin timed against two clocks gets its timing groups in an order that
+# changes from one session to the next (rst_n of the 150 MHz grade). With
+# VIEW_ARC_ORDER=sorted, a late model's groups are sorted by related pin and
+# type, so that every rebuild writes the same file.
+proc sort_timing_groups {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    dict for {pin groups} [timing_groups $lines] {
+        set first [lindex $groups 0 1]
+        set last [lindex $groups end 2]
+        set ordered {}
+        foreach group [lsort -index 0 $groups] {
+            lappend ordered {*}[lrange $lines [lindex $group 1] [lindex $group 2]]
+        }
+        if {[llength $ordered] == $last - $first + 1} {
+            set lines [lreplace $lines $first $last {*}$ordered]
+        }
+    }
+    set file [open $path w]
+    puts -nonewline $file [join $lines \n]
+    close $file
+}
+
+# functional constraints
+# write_timing_model adds a clock port's driving cell to every arc of the
+# model, so the clock ports are left undriven here.
+rename set_driving_cell set_driving_cell_on_ports
+proc set_driving_cell {args} {
+    set free [all_inputs -no_clocks]
+    set driven {}
+    foreach port [lindex $args end] {
+        if {$port in $free} {
+            lappend driven $port
+        }
+    }
+    set_driving_cell_on_ports {*}[lrange $args 0 end-1] $driven
+}
+set ::clock_tree_built 1
+read_sdc [file dirname $flow]/constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# A set_load after the first read is timed only once the SPEF is read again.
+read_spef $views/tof_ranging_$corner.spef
+
+if {$view eq $corner} {
+    write_timing_model -library_name tof_ranging_$view -cell_name tof_ranging $views/tof_ranging_$view.lib
+    if {[info exists ::env(VIEW_ARC_ORDER)] && $::env(VIEW_ARC_ORDER) eq "sorted"} {
+        sort_timing_groups $views/tof_ranging_$view.lib
+    }
+    exit
+}
+write_timing_model -library_name tof_ranging_$view -cell_name tof_ranging $build/early/tof_ranging_${corner}_narrowed.lib
+
+# The early view takes the narrowed model's port capacitances and clock to
+# output arcs, and keeps the late view's setup and hold arcs and clock tree
+# paths. Hold is worst with the late capture clock against the early data,
+# which the narrowed session would time early as well.
+set late [open $views/tof_ranging_$corner.lib]
+set late_lines [split [read $late] \n]
+close $late
+set early [open $build/early/tof_ranging_${corner}_narrowed.lib]
+set early_lines [split [read $early] \n]
+close $early
 
 # The two sessions may write a pin's timing groups in another order, as for
 # an input timed against both clocks. The narrowed model's groups are put in
