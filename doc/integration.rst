@@ -143,7 +143,7 @@ the slow corner), in release 1.0's outline. Its views are in views/150mhz/:
      - 1.2
      - 1,909.00 x 1,272.66 um, 7.30 ns
    * - views/150mhz/
-     - 1.3
+     - 1.4 (1.3 until release 1.4, at commit 8026f45)
      - 2,011.68 x 1,341.90 um, a layout of its own, 6.667 ns
 
 For the SoC, release 1.3 differs from release 1.1 in these items:
@@ -194,6 +194,52 @@ supply straps and scan chains of release 1.3 are generated from
 views/150mhz by ``make grade150-integration-tables``, and ``make
 signoff-grade150`` builds and signs it off from the same checkout as the
 other three releases.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 150 MHz grade's production revision and replaces release
+1.3 in views/150mhz/, which now holds release 1.4. Its pins, their
+positions, the supply straps, the IR feed points, the port budgets, the
+clocks, the register map and every event cycle are release 1.3's. For the
+SoC it differs from release 1.3 in these items only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - ID
+     - 0x5446_0303
+     - 0x5446_0304
+   * - Power on the workload, typical
+     - 111.6 mW, of which SRAMs 46.1 mW and clock 25.2 mW
+     - 88.7 mW, of which SRAMs 46.1 mW and clock 17.5 mW
+   * - Spare cells
+     - none
+     - 47 islands of ten gates and one scan flop (doc/spare_cells_150mhz.rst)
+   * - Scan chains
+     - Chains 0 to 5 of 866 flops, chain 6 of 865, chain 7 of 124
+     - Chains 0 to 6 of 868, 868, 868, 885, 893, 873 and 862 flops, chain 7
+       of 124, the spare flops included
+   * - Shift length
+     - 866 clk cycles
+     - 893 clk cycles
+   * - Port timing
+     - Tables of integration_tables_150mhz.rst from the release 1.3 views
+     - The same tables, written again from the release 1.4 views
+
+The spare gates (two NAND2, two NOR2, two inverters, a MUX2, an AOI21, an
+XOR2 and a buffer in each island) have their inputs tied low and their
+outputs open, and the spare flop of each island is clocked and scanned
+like every other flop, with D tied low. A later fix in the metal layers
+connects them in place of the ties. The islands lie on a grid of 323.82 um,
+and of 161.91 um in the east region beside the register port, register
+file, walk table and result. doc/spare_cells_150mhz.rst gives each island's
+place and each spare flop's chain and position, from the layout's
+placement report (``make grade150-integration-tables``).
 
 Views
 -----

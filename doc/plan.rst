@@ -911,42 +911,50 @@ is also the capture add's addend and ends the SRAM read path.
    :widths: 22 36 24 18
 
    * - Unit
-     - Registers
-     - Gate enable
-     - Expected (r23)
+     - Registers, in the order of their gates
+     - Gate enables
+     - Unit power (r21, r25)
    * - Peak finders
      - ``sum_row`` and ``sum_data``, the scalers' shift stage and
        ``shifted_row``, ``scaled_*``, ``best_*``, ``peak_*``
      - ``fin_valid`` (the final shot's rows), then each stage valid
-     - 7.0 mW
+     - 9.2 to 1.6 mW
    * - Read-back
      - ``ref_rd_row`` and ``ref_tag_1``, the target's pair, ``ref_sum``,
        ``tgt_sum``, ``ref_out``, ``fetch``
      - ``ref_req``, ``tgt_req``, ``ref_valid[2]`` and a new ``tgt_valid[2]``,
        ``ref_valid[3]`` and ``tgt_valid[3]``
-     - 4.6 mW
+     - 7.0 to 2.5 mW
    * - Interpolator
-     - ``difference``, ``divisor``; ``remainder``, ``quotient``;
-       ``fraction``
-     - ``start``; steps running; the last step
-     - 1.8 mW
+     - ``difference`` and ``divisor``, then ``remainder`` and
+       ``quotient``, then ``fraction``
+     - ``start``, steps running, the last step
+     - 1.2 to 0.04 mW
    * - Walk
-     - ``position``, ``base``; ``next_entry``; ``slope``; the partial
-       products; ``product``; ``walk``
-     - ``start``; ``start_delayed``; a reset stage-valid chain
-     - 1.4 mW
+     - ``position`` and ``base``, ``next_entry``, ``slope``, the partial
+       products, ``product``, ``walk``
+     - ``start``, ``start_delayed``, then a reset stage-valid chain
+     - 0.7 to 0.04 mW
    * - Result
-     - ``coarse`` to ``delay``; ``hold_*``; ``res_*``
-     - set by ``walk_start`` and cleared by ``composed``; ``composed``;
-       ``hold_full``, with ``move`` kept as the load
-     - 2.3 mW
+     - ``coarse`` to ``delay``, then ``hold_*``, then ``res_*``
+     - set by ``walk_start`` and cleared by ``composed``, then
+       ``composed``, then ``hold_full`` with ``move`` kept as the load
+     - 1.3 to 0.08 mW
 
 The output registers' clock opens while the hold stage is full rather
 than on ``move`` itself, because ``move`` depends on ``res_ready``, whose
 3.65 ns input budget leaves no room for the gate's early clock.
 ``composed``, ``hold_full`` and ``res_valid`` stay ungated. The SHOTS copies
 of the staged scalers stay on the free clock, so that they are current when
-their stage opens. The measures add 28 gates to release 1.3's 49.
+their stage opens. The measures add 28 gates to release 1.3's 49. Unit
+power includes the unit's logic but not its share of the clock network.
+
+The budget follows from the table. The SRAMs keep their 46.1 mW, which
+leaves 55.0 mW for the rest against 65.5 mW in release 1.3. r23 expected
+about 17 mW from the five gated units, and the clock network had to give
+its share through the leaves that the gated stages take off the free
+tree. Release 1.4 measured 88.7 mW at sign-off (run r25): registers 20.1
+mW, clock network 17.5 mW and logic 5.1 mW, 12.4 mW inside the goal.
 
 Three candidates were dropped. Gating the banks' sample, add and write
 stages saves about 2.4 mW, since those stages are busy in 79% of cycles,

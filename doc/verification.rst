@@ -132,6 +132,22 @@ show it. All nine runs pass on release 1.3 with processing_cycles 418
 (``make check-function-grade150``), with 100% line and branch coverage and
 the same two surviving mutants as release 1.1.
 
+Release 1.4 replaces release 1.3 in the grade's copy, whose RTL now loads
+the stages of the peak finders, the read-back, the interpolator, the walk
+and the result only on their valids, behind clock gates. The testbench,
+the generator and the model are release 1.3's but for the ID, 0x5446_0304,
+and all nine runs pass with processing_cycles 418, 100% line and branch
+coverage and the same two surviving mutants (28 of 30, 20 of 20, run r25).
+The held-value cases of the plan, section Release 1.4, are each exercised
+by a named section of these runs. Two planted faults in the grade's copy
+show that the runs see a hold released a cycle late and a result gated by
+a processing window: tests/grade150/readback_hold_late.patch fails the
+random run, and tests/grade150/result_gated_by_window.patch fails the
+backpressure run. They sit outside tests/cases, since release 1.1's copy
+hashes every file there. The same fault on the target sums passes every
+run, because the first target read of a processing run is the prefetch of
+the first pass, which no lane uses with three lanes.
+
 The 2^16-shot case (tests/long/) runs for about 16.8 million cycles and two
 minutes, outside sign-off. It drives the sums to their largest value and
 DROPPED to saturation, and it passes at three lanes.

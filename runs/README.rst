@@ -255,6 +255,33 @@ standard-cell area from the placement report, macros excluded.
      - 0
      - 51,107
      - 827,087
+   * - r23
+     - release 1.3's power by unit, kind and phase (no layout)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r24
+     - release 1.4 trial, the clock gates through the flow of 1.3, partial sign-off (88.1 mW)
+     - +0.322
+     - 0
+     - +0.024
+     - 0
+     -
+     -
+     -
+   * - r25
+     - release 1.4, the grade's layout with spare cells and power recovery, sign-off (88.7 mW), rebuilt check failed on the views' arc order
+     - +0.182
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 52,421
+     - 849,027
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),
@@ -304,3 +331,11 @@ grade's own build and sign-off, with r21_placement.png, r21_congestion.png
 and r21_final.png. accumulate_loop_150mhz.rpt holds r21's 20 worst loop
 paths at 6.667 ns. r22_release_1.3.rst is the release run of all four
 releases.
+r23_power_analysis.rst splits release 1.3's power by unit, kind and phase,
+with the generated tables r23_power_units.rst, r23_power_phases.rst and
+r23_power_measures.rst (flow/power_units.py, flow/power_phases.py,
+flow/power_measures.py). r24_grade150_power_trial.rst is release 1.4's
+trial with its clock gates, and r25_grade150_release_1.4.rst release 1.4's
+layout and first sign-off, with r25_power_units.rst (its power by unit),
+r25_placement.png, r25_congestion.png and r25_final.png. The release note
+is release_1.4.rst.
