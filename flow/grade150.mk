@@ -25,12 +25,13 @@ grade150_script_6_route := 6_route
 grade150_script_7_eco := compact_eco
 grade150_script_8_final := 8_final
 grade150_script = $(grade150_script_$(1))
-# Release 1.4 adds the spare cells to the placed database in the placement
-# rule, after the released script, and recovers power once the tree stage
-# has closed timing.
-grade150_then_4_place := spare_cells
+# Release 1.4 sets the pins back on release 1.3's shapes and adds the spare
+# cells in the placement rule, after the released script, and recovers
+# power once the tree stage has closed timing.
+grade150_then_4_place := grade150_pins spare_cells
 grade150_then_5_cts := power_recovery
-grade150_then = $(addprefix flow/,$(addsuffix .tcl,$(grade150_then_$(1))))
+grade150_then = $(addprefix flow/,$(addsuffix .tcl,$(grade150_then_$(1)))) $(grade150_data_$(1))
+grade150_data_4_place := grade150/pins.txt
 # The stages read only the functional SDC, and the hash names it alone. The
 # grade's own shift SDC is read by the views and sign-off.
 grade150_sdc := constraints/150mhz/func.sdc
@@ -61,6 +62,7 @@ grade150-root:
 	@for file in $(notdir $(wildcard flow/*)); do ln -sfn $(CURDIR)/flow/$$file $(GRADE_ROOT)/flow/$$file; done
 	@ln -sfn $(CURDIR)/constraints/150mhz/func.sdc $(GRADE_ROOT)/constraints/func.sdc
 	@ln -sfn $(CURDIR)/constraints/150mhz/shift.sdc $(GRADE_ROOT)/constraints/shift.sdc
+	@ln -sfn $(CURDIR)/grade150 $(GRADE_ROOT)/grade150
 
 # synthesis of the grade's RTL at its own clock
 $(GRADE_BUILD)/1_synth.v.sha256: grade150-source FORCE
@@ -94,8 +96,8 @@ $(GRADE_BUILD)/$(1).odb: $(GRADE_BUILD)/$(1).odb.sha256 | grade150-root
 	@mkdir -p $(GRADE_BUILD)/logs
 	env $(grade150_env) BUILD=$(GRADE_BUILD) openroad -exit -no_splash -no_init -threads $(THREADS) \
 		-log $(GRADE_BUILD)/logs/$(1).log $(GRADE_ROOT)/flow/$(call grade150_script,$(1)).tcl$(if $(grade150_then_$(1)), \
-		&& env $(grade150_env) BUILD=$(GRADE_BUILD) openroad -exit -no_splash -no_init -threads $(THREADS) \
-		-log $(GRADE_BUILD)/logs/$(1)_$(grade150_then_$(1)).log $(GRADE_ROOT)/flow/$(grade150_then_$(1)).tcl \
+		$(foreach then,$(grade150_then_$(1)),&& env $(grade150_env) BUILD=$(GRADE_BUILD) openroad -exit -no_splash -no_init \
+		-threads $(THREADS) -log $(GRADE_BUILD)/logs/$(1)_$(then).log $(GRADE_ROOT)/flow/$(then).tcl) \
 		|| { rm -f $$@; exit 1; })
 endef
 
