@@ -416,8 +416,8 @@ across ordinary operation, mode changes and the budgets (P1 to P5).
      - Every new enable is timed at placement with the gate clock pins
        0.74 ns early and after the tree with propagated clocks, and needs
        +0.35 ns. The walk table's branches keep release 1.3's feed.
-     - flow/gate_enables.tcl (``make grade150-gate-enables``) in r24 and
-       r25, and sign-off setup at slow
+     - flow/gate_enables.tcl (``make grade150-gate-enables``) in r24 to
+       r26, and sign-off setup at slow
    * - P3
      - Holding the banks' ``read_data`` would hold the capture add's
        addend, and an enable from the PROCESSING state would miss the
@@ -445,4 +445,4 @@ across ordinary operation, mode changes and the budgets (P1 to P5).
      - The SRAM row is dropped and the banks' stages were added as a
        candidate. The power is measured by unit and kind first.
      - r23 (by unit, kind and phase) and sign-off's power figure on r24
-       and r25
+       to r27

@@ -184,25 +184,28 @@ For the SoC, release 1.3 differs from release 1.1 in these items:
      - Tables of release 1.1
      - Tables of integration_tables_150mhz.rst, from the release 1.3 views
 
-The pins, their positions, the TopMetal1 supply straps and the IR feed
-points are release 1.1's, and so are the port budgets in nanoseconds
+The pins, their edges and regions, the TopMetal1 supply straps and the IR
+feed points are release 1.1's, and so are the port budgets in nanoseconds
 (2.9 ns on the sample bus, 3.65 ns on the result stream, 10 ns on the
 register port), the register map and the register port's handshake. The
 acknowledge still comes within 6 ``cfg_clk`` plus 4 ``clk`` cycles, which
-is shorter in time at the faster clock. The tables of pins, port timing,
-supply straps and scan chains of release 1.3 are generated from
-views/150mhz by ``make grade150-integration-tables``, and ``make
-signoff-grade150`` builds and signs it off from the same checkout as the
-other three releases.
+is shorter in time at the faster clock. The pin placer set the pins of each
+edge anew for release 1.3's layout, so 242 of the 245 signal pins stand at
+other places on their edges than in release 1.1, and the SoC must route to
+release 1.3's LEF. These notes said otherwise until release 1.4. The
+tables of pins, port timing, supply straps and scan chains of the grade are
+generated from views/150mhz by ``make grade150-integration-tables``, and
+release 1.3 is rebuilt and signed off from its release commit 8026f45.
 
 Release 1.4
 -----------
 
 Release 1.4 is the 150 MHz grade's production revision and replaces release
-1.3 in views/150mhz/, which now holds release 1.4. Its pins, their
-positions, the supply straps, the IR feed points, the port budgets, the
-clocks, the register map and every event cycle are release 1.3's. For the
-SoC it differs from release 1.3 in these items only:
+1.3 in views/150mhz/, which now holds release 1.4. Its pins stand on
+exactly release 1.3's shapes, which the flow sets from release 1.3's LEF
+after placement (grade150/pins.txt), and its supply straps, IR feed points,
+port budgets, clocks, register map and every event cycle are release 1.3's.
+For the SoC it differs from release 1.3 in these items only:
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +242,8 @@ connects them in place of the ties. The islands lie on a grid of 323.82 um,
 and of 161.91 um in the east region beside the register port, register
 file, walk table and result. doc/spare_cells_150mhz.rst gives each island's
 place and each spare flop's chain and position, from the layout's
-placement report (``make grade150-integration-tables``).
+placement report (``make grade150-integration-tables``). The power figure
+is run r26's sign-off.
 
 Views
 -----

@@ -913,7 +913,7 @@ is also the capture add's addend and ends the SRAM read path.
    * - Unit
      - Registers, in the order of their gates
      - Gate enables
-     - Unit power (r21, r25)
+     - Unit power (r21, r26)
    * - Peak finders
      - ``sum_row`` and ``sum_data``, the scalers' shift stage and
        ``shifted_row``, ``scaled_*``, ``best_*``, ``peak_*``
@@ -953,8 +953,8 @@ The budget follows from the table. The SRAMs keep their 46.1 mW, which
 leaves 55.0 mW for the rest against 65.5 mW in release 1.3. r23 expected
 about 17 mW from the five gated units, and the clock network had to give
 its share through the leaves that the gated stages take off the free
-tree. Release 1.4 measured 88.7 mW at sign-off (run r25): registers 20.1
-mW, clock network 17.5 mW and logic 5.1 mW, 12.4 mW inside the goal.
+tree. Release 1.4 measured 88.7 mW at sign-off (run r26): registers 20.0
+mW, clock network 17.5 mW and logic 5.0 mW, 12.4 mW inside the goal.
 
 Three candidates were dropped. Gating the banks' sample, add and write
 stages saves about 2.4 mW, since those stages are busy in 79% of cycles,
@@ -1033,9 +1033,15 @@ check-floorplan-grade150``.
 Flow
 ~~~~
 
-The grade's flow is release 1.3's with two scripts added. flow/spare_cells.tcl
-follows flow/4_place.tcl in the placement rule, and flow/power_recovery.tcl
-follows flow/compact_cts.tcl in the tree rule. Power recovery downsizes
+The grade's flow is release 1.3's with three scripts added. In the
+placement rule, flow/grade150_pins.tcl and then flow/spare_cells.tcl follow
+flow/4_place.tcl, and in the tree rule flow/power_recovery.tcl follows
+flow/compact_cts.tcl. The pin placer sets each edge's pins by the
+placement, which moved 239 of 245 pins in the first layout of release 1.4
+(run r25), so grade150_pins.tcl puts every signal pin back on its release
+1.3 shape from grade150/pins.txt, which flow/pin_positions.py writes from
+the release 1.3 abstract. The cells stay where the placer put them, and
+the tree stage buffers the ports at their final places. Power recovery downsizes
 cells only where their paths keep 0.6 ns of setup slack at slow, since
 extraction read long nets with weak drivers up to 0.37 ns slower than the
 placement estimate in run r21, and then repairs hold as the tree stage

@@ -274,7 +274,7 @@ standard-cell area from the placement report, macros excluded.
      -
      -
    * - r25
-     - release 1.4, the grade's layout with spare cells and power recovery, sign-off (88.7 mW), rebuilt check failed on the views' arc order
+     - release 1.4's first layout with spare cells and power recovery, sign-off (88.7 mW), rebuilt failed on the views' arc order, pins moved from 1.3's
      - +0.182
      - 0
      - +0.019
@@ -282,6 +282,15 @@ standard-cell area from the placement report, macros excluded.
      - 0
      - 52,421
      - 849,027
+   * - r26
+     - release 1.4's layout on release 1.3's pins, clean clone, partial sign-off recorded (88.7 mW)
+     - +0.184
+     - 0
+     - +0.027
+     - 0
+     -
+     - 52,383
+     - 848,370
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),
@@ -336,6 +345,8 @@ with the generated tables r23_power_units.rst, r23_power_phases.rst and
 r23_power_measures.rst (flow/power_units.py, flow/power_phases.py,
 flow/power_measures.py). r24_grade150_power_trial.rst is release 1.4's
 trial with its clock gates, and r25_grade150_release_1.4.rst release 1.4's
-layout and first sign-off, with r25_power_units.rst (its power by unit),
-r25_placement.png, r25_congestion.png and r25_final.png. The release note
-is release_1.4.rst.
+first layout and sign-off, with r25_power_units.rst (its power by unit),
+r25_placement.png, r25_congestion.png and r25_final.png, and
+r26_grade150_layout.rst the release layout on release 1.3's pins, with
+r26_power_units.rst and r26_final.png. The release note is
+release_1.4.rst.

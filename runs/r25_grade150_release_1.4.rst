@@ -1,5 +1,5 @@
-r25: release 1.4, the grade's layout with spare cells and its sign-off
-=====================================================================
+r25: release 1.4's first layout with spare cells, and its sign-off
+==================================================================
 
 Run r25 built release 1.4 with ``make grade150`` in a clean clone at commit
 69ed1a5, whose stage inputs are those of the release: the RTL round of
@@ -181,7 +181,25 @@ network by 7.7 mW. The 47 spare flops draw 0.33 mW, more than the plan's
 0.15 mW, since each is clocked. The goals passed 7 of 7, power among them.
 The mean insertion of 1.956 ns is within 0.05 ns of its aim of 2 ns.
 
-The own checks ran after sign-off in the same make.
+Pins
+----
+
+The integration tables written from r25's views showed 239 of the 245
+signal pins at other places on their edges than release 1.3's, because
+the pin placer of flow/4_place.tcl sets each edge's pins by the placement.
+Release 1.3 had done the same against release 1.1 (242 of 245 moved),
+though its integration notes said its pins stood where release 1.1's did.
+A production revision that the SoC is to take in place of release 1.3 must
+keep its pins, so r25's layout was not released. flow/grade150_pins.tcl
+now sets every signal pin back on its release 1.3 shape after placement
+(commit 0a58c1d), and run r26 builds the release layout with it. On r25's
+placement the script moved 239 pins, and with one port left out of its
+position file it stopped with an error.
+
+The sign-off figures above are r25's, the layout that the pins' move
+replaced. The own checks were started after sign-off (scan flush: SCAN
+PASS, 2,951 bits; x-propagation: XPROP PASS; TopMetal2 spacing and its
+fault passed) and were stopped in the strict antenna check to start r26.
 
 Not run
 -------

@@ -9,17 +9,18 @@ base for a later fix in the metal layers alone. ID reads 0x5446_0304.
 Its sources are release 1.1's with the patches of grade150/, whose RTL
 patch now also loads the stages of the peak finders, the read-back, the
 interpolator, the walk and the result only on their own valids, behind 28
-new clock gates. The flow is release 1.3's with flow/spare_cells.tcl after
-placement and flow/power_recovery.tcl after the tree (the `plan
-<../doc/plan.rst>`_, section Release 1.4, and runs r23 to r26). Release 1.4
-is the layout of run r25, built by ``make grade150``, and views/150mhz/
+new clock gates. The flow is release 1.3's with flow/grade150_pins.tcl and
+flow/spare_cells.tcl after placement and flow/power_recovery.tcl after the
+tree, and the pins stand on release 1.3's shapes (the `plan
+<../doc/plan.rst>`_, section Release 1.4, and runs r23 to r27). Release 1.4
+is the layout of run r26, built by ``make grade150``, and views/150mhz/
 holds its views. It replaces release 1.3 in the grade's configuration,
 and release 1.3 stays buildable from its release commit 8026f45.
 
 Results
 -------
 
-Figures are sign-off's from run r25, except where the flow is named.
+Figures are sign-off's from run r26, except where the flow or another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ Figures are sign-off's from run r25, except where the flow is named.
    * - Target
      - Limit
      - Release 1.3 (r21)
-     - Release 1.4 (r25)
+     - Release 1.4 (r26)
    * - Power on the workload, typical
      - at most 101.1 mW
      - 111.6 mW
@@ -40,15 +41,19 @@ Figures are sign-off's from run r25, except where the flow is named.
    * - Setup slack and TNS, slow
      - at least 0
      - +0.041 ns, 0
-     - +0.182 ns, 0
+     - +0.184 ns, 0
    * - Setup slack, typical and fast
      - at least 0
      - +1.363 ns, +1.883 ns
-     - +1.369 ns, +1.877 ns
+     - +1.298 ns, +1.836 ns
    * - Hold slack, fast
      - at least 0
      - +0.032 ns
-     - +0.019 ns
+     - +0.027 ns
+   * - Signal pins on release 1.3's shapes
+     - all
+     -
+     - 245 of 245
    * - New clock gate enables after the tree (flow)
      - at least +0.35 ns
      -
@@ -64,7 +69,7 @@ Figures are sign-off's from run r25, except where the flow is named.
    * - Placed standard cells
      - about 50,000
      - 51,107
-     - 52,421
+     - 52,383
    * - Spare cells
      - about 1% of the placed cells
      -
@@ -72,7 +77,7 @@ Figures are sign-off's from run r25, except where the flow is named.
    * - Standard-cell area, final
      -
      - 827,087 um2
-     - 849,027 um2
+     - 848,370 um2
    * - Utilization at the floorplan and final
      -
      - 56.8%, 60.8%
@@ -80,11 +85,11 @@ Figures are sign-off's from run r25, except where the flow is named.
    * - ``clk`` skew, slow
      - at most 0.333 ns
      - 0.277 ns
-     - 0.315 ns
+     - 0.290 ns
    * - ``clk`` mean insertion, slow
      - below 2 ns
      - 1.871 ns
-     - 1.956 ns
+     - 1.932 ns
    * - Clock gates
      -
      - 49
@@ -92,7 +97,7 @@ Figures are sign-off's from run r25, except where the flow is named.
    * - Hold delay cells at the tree stage (flow)
      -
      - 411
-     - 416
+     - 415
    * - Overflow at global route (flow)
      - 0
      - 0
@@ -100,43 +105,50 @@ Figures are sign-off's from run r25, except where the flow is named.
    * - Static IR drop, VDD and VSS
      - at most 1% for the block
      - 0.367%, 0.366%
-     - 0.319%, 0.377%
-   * - Coverage, mutants
+     - 0.317%, 0.371%
+   * - Coverage, mutants (r25, r27)
      - 90%, and 26 of 30, 14 of 20
      - 100%, 100%, and 28 of 30, 20 of 20
      - 100%, 100%, and 28 of 30, 20 of 20
-   * - DRC, LVS and routing
+   * - DRC, LVS and routing (r27)
      - clean
      - 0 markers, LVS passes
-     - 0 markers, LVS passes
+     - see r27
    * - Scan chains and shift
      -
      - 866 flops at most, 866 cycles
      - 893 flops at most, 893 cycles
 
-Power by unit is in r25_power_units.rst, against release 1.3's in
+Power by unit is in r26_power_units.rst, against release 1.3's in
 r23_power_units.rst. The configuration holds power, skew, mean insertion
 and the block's share of the drop as goals, and all passed.
 
 Sign-off
 --------
 
-Run r25's sign-off failed only its rebuilt check, because write_timing_model
-wrote the two setup arcs of ``rst_n`` in either order from one session to
-the next. The grade's views now sort each pin's timing groups, and the
-release run r26 built the views again and gave SIGNOFF PASS (runs/r26).
+The first layout, run r25, passed every sign-off check but rebuilt, because
+write_timing_model wrote the two setup arcs of ``rst_n`` in either order
+from one session to the next, and its pin placer had moved 239 of the 245
+signal pins from release 1.3's places. The grade's views now sort each
+pin's timing groups, and flow/grade150_pins.tcl puts the pins back on
+release 1.3's shapes. Run r26 built that layout in a clean clone and
+measured it, and the release run r27 signs it off with the three earlier
+releases (runs/r27_release_1.4.rst).
 
 Open
 ----
 
-- The mean insertion of 1.956 ns is within 0.05 ns of its aim, 0.085 ns
-  later than release 1.3's, and hold at fast keeps +0.019 ns.
+- The mean insertion of 1.932 ns is within 0.07 ns of its aim, 0.061 ns
+  later than release 1.3's, and hold at fast keeps +0.027 ns.
+- The pins moved back after placement, so the cells beside them were
+  placed for other pin places. Setup at slow closed at +0.184 ns.
 - The spare flops join the nearest chain, as the plan asks, so chain 4
   carries 25 of them and the shift grows by 27 cycles. Chains 0, 1, 2 and 6
   got none.
 - The spare flops draw 0.33 mW, more than the plan's 0.15 mW.
-- The power recovery stage took 13 ps of setup at the tree stage despite
-  its margin, and gave 1,537 um2.
+- The power recovery stage took 22 ps of setup at the tree stage despite
+  its margin, and gave 1,538 um2. Global route then read -1.08 ns before
+  its repair, against -0.10 ns without the stage in r24.
 - The target sums' hold is not shown by any bench run to be needed, since
   the first target read of a run is an unused prefetch.
 - Release 1.0's open items stand: no ATPG, equivalence with scan_enable at

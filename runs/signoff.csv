@@ -31,19 +31,19 @@ tof_ranging-eco,timed_endpoints,25410
 tof_ranging-eco,wire_length_um,2.62664e+06
 tof_ranging_150mhz,bench_capture_cycles,4096
 tof_ranging_150mhz,bench_processing_cycles,418
-tof_ranging_150mhz,cell_area_um2,849027
+tof_ranging_150mhz,cell_area_um2,848366
 tof_ranging_150mhz,core_area_um2,2.62725e+06
 tof_ranging_150mhz,die_area_um2,2.69947e+06
 tof_ranging_150mhz,excepted_endpoints,3294
 tof_ranging_150mhz,exceptions,26
-tof_ranging_150mhz,hold_slack_ns,0.019132
+tof_ranging_150mhz,hold_slack_ns,0.027015
 tof_ranging_150mhz,max_delays_ns,40.001
 tof_ranging_150mhz,period_ns,6.667
-tof_ranging_150mhz,power_mw,88.7347
-tof_ranging_150mhz,setup_slack_ns,0.181855
+tof_ranging_150mhz,power_mw,88.7176
+tof_ranging_150mhz,setup_slack_ns,0.184296
 tof_ranging_150mhz,synth_cells,43675
 tof_ranging_150mhz,timed_endpoints,26721
-tof_ranging_150mhz,wire_length_um,2.79453e+06
+tof_ranging_150mhz,wire_length_um,2.7939e+06
 tof_ranging_compact,bench_capture_cycles,4096
 tof_ranging_compact,bench_processing_cycles,417
 tof_ranging_compact,cell_area_um2,804249

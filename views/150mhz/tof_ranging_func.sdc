@@ -19,29 +19,29 @@ set_case_analysis 0 [get_ports scan_enable]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# clk delays count from u_registers.g_walk[21].value[2]_reg/CLK, the register nearest
-# the mean clock arrival at every corner (1.956 ns slow, 1.265 ns typ, 0.873 ns fast)
-# cfg_clk delays count from u_cfg_port.held_wdata[30]_reg/CLK, the register nearest
-# the mean clock arrival at every corner (0.594 ns slow, 0.397 ns typ, 0.283 ns fast)
+# clk delays count from g_lane[0].u_lane.low_b[4]_reg/CLK, the register nearest
+# the mean clock arrival at every corner (1.932 ns slow, 1.250 ns typ, 0.863 ns fast)
+# cfg_clk delays count from u_cfg_port.held_select[25]_reg/CLK, the register nearest
+# the mean clock arrival at every corner (0.602 ns slow, 0.404 ns typ, 0.290 ns fast)
 
 # The port budgets are the converter's and the DMA's own delays, so they
 # stay in nanoseconds at the faster clock.
 
 # sample bus from the converter
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -max 2.90 [get_ports smp_*]
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -min 0.0 [get_ports smp_*]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -max 2.90 [get_ports smp_*]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -min 0.0 [get_ports smp_*]
 
 # result stream to the DMA
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -max 3.65 [get_ports {res_valid res_delay* res_amplitude* res_in_range}]
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -min 0.0 [get_ports {res_valid res_delay* res_amplitude* res_in_range}]
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -max 3.65 [get_ports res_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -min 0.0 [get_ports res_ready]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -max 3.65 [get_ports {res_valid res_delay* res_amplitude* res_in_range}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -min 0.0 [get_ports {res_valid res_delay* res_amplitude* res_in_range}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -max 3.65 [get_ports res_ready]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -min 0.0 [get_ports res_ready]
 
 # register port
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -max 10.0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -min 0.0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -max 10.0 [get_ports {reg_ack reg_rdata*}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata*}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -max 10.0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -min 0.0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -max 10.0 [get_ports {reg_ack reg_rdata*}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
 # The crossings of the register port are bounded without clock latency and
 # have no hold check, because the far side takes each one through a
@@ -74,11 +74,11 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # scan chains, a quarter of the period at either end
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -max 1.667 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -max 1.667 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -max 5.0 [get_ports {scan_in[7]}]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -max 5.0 [get_ports {scan_out[7]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -max 1.667 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -max 1.667 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -max 5.0 [get_ports {scan_in[7]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -max 5.0 [get_ports {scan_out[7]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -min 0.0 [get_ports {scan_out[7]}]

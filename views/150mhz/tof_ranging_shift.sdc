@@ -20,23 +20,23 @@ set_case_analysis 1 [get_ports cfg_rst_n]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# clk delays count from u_registers.g_walk[21].value[2]_reg/CLK, the register nearest
-# the mean clock arrival at every corner (1.956 ns slow, 1.265 ns typ, 0.873 ns fast)
-# cfg_clk delays count from u_cfg_port.held_wdata[30]_reg/CLK, the register nearest
-# the mean clock arrival at every corner (0.594 ns slow, 0.397 ns typ, 0.283 ns fast)
+# clk delays count from g_lane[0].u_lane.low_b[4]_reg/CLK, the register nearest
+# the mean clock arrival at every corner (1.932 ns slow, 1.250 ns typ, 0.863 ns fast)
+# cfg_clk delays count from u_cfg_port.held_select[25]_reg/CLK, the register nearest
+# the mean clock arrival at every corner (0.602 ns slow, 0.404 ns typ, 0.290 ns fast)
 
 # Every pin has the tester's timing, a quarter of the period at either end.
 # Functional pins are timed as well, because a scan flop checks D whatever
 # its scan enable, and the flops behind the outputs toggle while shifting.
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -max 10.0 [get_ports {smp_* res_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -min 0.0 [get_ports {smp_* res_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -max 10.0 [get_ports {res_valid res_delay* res_amplitude* res_in_range scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.g_walk\[21\].value\[2\]_reg/CLK}] -min 0.0 [get_ports {res_valid res_delay* res_amplitude* res_in_range scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -max 10.0 [get_ports {smp_* res_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -min 0.0 [get_ports {smp_* res_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -max 10.0 [get_ports {res_valid res_delay* res_amplitude* res_in_range scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane\[0\].u_lane.low_b\[4\]_reg/CLK}] -min 0.0 [get_ports {res_valid res_delay* res_amplitude* res_in_range scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -max 10.0 [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[7]}]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -min 0.0 [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[7]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -max 10.0 [get_ports {reg_ack reg_rdata* scan_out[7]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_wdata\[30\]_reg/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata* scan_out[7]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -max 10.0 [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[7]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -min 0.0 [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[7]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -max 10.0 [get_ports {reg_ack reg_rdata* scan_out[7]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.held_select\[25\]_reg/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata* scan_out[7]}]
 
 # The register port crossings keep their functional bound, without clock
 # latency and without a hold check, since shifting never uses them.

@@ -12,9 +12,9 @@ speed grade, whose production revision is release 1.4. The
 [plan](doc/plan.rst) and the [interface specification](doc/interface.rst)
 define the design.
 
-![final layout of release 1.4](runs/r25_final.png)
+![final layout of release 1.4](runs/r26_final.png)
 
-*Final layout of release 1.4, run r25.*
+*Final layout of release 1.4, run r26.*
 
 ## Releases
 
@@ -29,7 +29,7 @@ timed at the slow corner (1.08 V, 125 C), hold at the fast corner (1.32 V,
 | [1.1](runs/release_1.1.rst), AMPLITUDE_MIN as an ECO | 9c30173 | r14 | 7.30 ns | +0.039 ns | +0.040 ns | 101.1 mW | 2,011.68 x 1,341.90 um | 50,466 |
 | [1.2](runs/release_1.2.rst), compact die | fb1da5e | r16, r17 | 7.30 ns | +0.081 ns | +0.024 ns | 99.6 mW | 1,909.00 x 1,272.66 um | 50,104 |
 | [1.3](runs/release_1.3.rst), 150 MHz grade | 8026f45 | r21, r22 | 6.667 ns | +0.041 ns | +0.032 ns | 111.6 mW | 2,011.68 x 1,341.90 um | 51,107 |
-| [1.4](runs/release_1.4.rst), the grade's production revision | r26's | r25, r26 | 6.667 ns | +0.182 ns | +0.019 ns | 88.7 mW | 2,011.68 x 1,341.90 um | 52,421 |
+| [1.4](runs/release_1.4.rst), the grade's production revision | r27's | r26, r27 | 6.667 ns | +0.184 ns | +0.027 ns | 88.7 mW | 2,011.68 x 1,341.90 um | 52,383 |
 
 Every release gave SIGNOFF PASS under the release bars on its release
 commit, and the release run r22 gave it again for all four on commit
@@ -38,17 +38,18 @@ lists every run and its record.
 
 ## Release 1.4 targets
 
-| Target | Aim | Measured (r25) |
+| Target | Aim | Measured (r26) |
 |---|---|---|
 | Power on the workload, typical | at most 101.1 mW, release 1.1's | 88.7 mW |
-| Setup at slow and hold at fast, both modes | at least 0 | +0.182 ns, +0.019 ns |
+| Setup at slow and hold at fast, both modes | at least 0 | +0.184 ns, +0.027 ns |
 | Event cycles, processing of 16 shots | release 1.3's, 418 (bound 424) | 418 |
 | ID | 0x5446_0304 | 0x5446_0304 |
 | Spare cells | about 1% of the placed cells, more in the east region | 517 in 47 islands (1.05%), 27 islands in the east |
-| `clk` skew and mean insertion, slow | at most 0.333 ns, below 2 ns | 0.315 ns, 1.956 ns |
-| The block's static drop | at most 1% | 0.377% |
+| `clk` skew and mean insertion, slow | at most 0.333 ns, below 2 ns | 0.290 ns, 1.932 ns |
+| The block's static drop | at most 1% | 0.371% |
 | Die | release 1.0's | 2,011.68 x 1,341.90 um |
-| Sign-off | SIGNOFF PASS under the release bars | run r26 |
+| Pins | release 1.3's shapes | all 245 signal pins on release 1.3's shapes |
+| Sign-off | SIGNOFF PASS under the release bars | run r27 |
 
 ## Open items
 
@@ -62,9 +63,11 @@ lists every run and its record.
 - The macro carries no metal fill, and its density was not checked.
 - Sign-off still lists the two reset mutants, which the equivalence proof
   covers.
-- Release 1.4's mean insertion (1.956 ns) lies within 0.05 ns of its aim,
-  its spare flops lengthen the shift by 27 cycles on one chain, and they
-  draw 0.33 mW.
+- Release 1.4's spare flops lengthen the shift by 27 cycles on one chain
+  and draw 0.33 mW.
+- Release 1.3's signal pins stand at other places on their edges than
+  release 1.1's, which its integration notes did not say. Release 1.4 keeps
+  release 1.3's pins exactly.
 
 The [integration notes](doc/integration.rst), section Open items, say what
 the SoC must do for each, and the release notes add the items of their
@@ -101,7 +104,7 @@ placement with its spare cells, its early sign-off and its floorplan, scan
 and spare check with their planted faults. The placement steps of the
 frozen releases 1.0 and 1.2 run with their sign-off, not in CI. The last
 line counts the steps that passed and failed. CI runs it from a fresh
-clone through `.ci/run`, in 13 minutes (run r25).
+clone through `.ci/run`, in 13 minutes beside a layout run (r26).
 
 ## Repository layout
 
