@@ -237,6 +237,14 @@ As a check of the proof, the same script with a lost reset on the capture
 state (``yosys -p "tcl tb/equivalence/reset_mutants.tcl u_capture.state"``)
 fails in the base case.
 
+The proof does not run on release 1.4's copy. Its script reads a fixed list
+of sources, and release 1.4's peak finder instantiates the clock gate
+wrapper, which the list leaves out. A copy of the script with the wrapper
+and the model of its cell added failed its base case, since the proof
+matches every internal wire of both designs, the gates' latches and gated
+clocks among them. For release 1.4 the two reset mutants therefore rest on
+the bench alone, where they survive as before.
+
 Planted faults
 --------------
 

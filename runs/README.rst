@@ -291,6 +291,15 @@ standard-cell area from the placement report, macros excluded.
      -
      - 52,383
      - 848,370
+   * - r27
+     - releases 1.0, 1.1, 1.2 and 1.4 on commit 6fb66d2, SIGNOFF PASS under the release bars; 1.4's own reset proof fails
+     - +0.184
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 52,383
+     - 848,370
 
 Records: r01_first_synthesis.rst (cell counts, ties and the lane count),
 r02_placed_timing.rst (the placed timing closure at the trial netlist),
@@ -348,5 +357,7 @@ trial with its clock gates, and r25_grade150_release_1.4.rst release 1.4's
 first layout and sign-off, with r25_power_units.rst (its power by unit),
 r25_placement.png, r25_congestion.png and r25_final.png, and
 r26_grade150_layout.rst the release layout on release 1.3's pins, with
-r26_power_units.rst and r26_final.png. The release note is
-release_1.4.rst.
+r26_power_units.rst and r26_final.png. r27_release_1.4.rst is the release
+run of releases 1.0, 1.1, 1.2 and 1.4, and the release note is
+release_1.4.rst. accumulate_loop_150mhz.rpt holds r26's 20 worst loop
+paths.

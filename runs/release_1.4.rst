@@ -113,7 +113,7 @@ Figures are sign-off's from run r26, except where the flow or another run is nam
    * - DRC, LVS and routing (r27)
      - clean
      - 0 markers, LVS passes
-     - see r27
+     - 0 markers, LVS passes
    * - Scan chains and shift
      -
      - 866 flops at most, 866 cycles
@@ -133,7 +133,12 @@ signal pins from release 1.3's places. The grade's views now sort each
 pin's timing groups, and flow/grade150_pins.tcl puts the pins back on
 release 1.3's shapes. Run r26 built that layout in a clean clone and
 measured it, and the release run r27 signs it off with the three earlier
-releases (runs/r27_release_1.4.rst).
+releases (runs/r27_release_1.4.rst). On the release commit 6fb66d2, ``make
+signoff-grade150 RELEASE=1`` gave SIGNOFF PASS with 32 checks passed and
+nothing open, and its own checks passed 19 of 21: the reset proof and its
+planted fault fail, because the locked proof script does not read the
+clock gate wrapper that the peak finder now instantiates (signoff/pending,
+reset_proof_150mhz).
 
 Open
 ----
@@ -151,6 +156,9 @@ Open
   its repair, against -0.10 ns without the stage in r24.
 - The target sums' hold is not shown by any bench run to be needed, since
   the first target read of a run is an unused prefetch.
+- The own reset proof fails on the grade's copy (signoff/pending,
+  reset_proof_150mhz). The two reset mutants it covered survive the bench
+  as they did in release 1.3.
 - Release 1.0's open items stand: no ATPG, equivalence with scan_enable at
   0, glitch power left out, IR drop on assumed feed points, no metal fill
   or density check.

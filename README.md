@@ -29,11 +29,13 @@ timed at the slow corner (1.08 V, 125 C), hold at the fast corner (1.32 V,
 | [1.1](runs/release_1.1.rst), AMPLITUDE_MIN as an ECO | 9c30173 | r14 | 7.30 ns | +0.039 ns | +0.040 ns | 101.1 mW | 2,011.68 x 1,341.90 um | 50,466 |
 | [1.2](runs/release_1.2.rst), compact die | fb1da5e | r16, r17 | 7.30 ns | +0.081 ns | +0.024 ns | 99.6 mW | 1,909.00 x 1,272.66 um | 50,104 |
 | [1.3](runs/release_1.3.rst), 150 MHz grade | 8026f45 | r21, r22 | 6.667 ns | +0.041 ns | +0.032 ns | 111.6 mW | 2,011.68 x 1,341.90 um | 51,107 |
-| [1.4](runs/release_1.4.rst), the grade's production revision | r27's | r26, r27 | 6.667 ns | +0.184 ns | +0.027 ns | 88.7 mW | 2,011.68 x 1,341.90 um | 52,383 |
+| [1.4](runs/release_1.4.rst), the grade's production revision | 6fb66d2 | r26, r27 | 6.667 ns | +0.184 ns | +0.027 ns | 88.7 mW | 2,011.68 x 1,341.90 um | 52,383 |
 
 Every release gave SIGNOFF PASS under the release bars on its release
-commit, and the release run r22 gave it again for all four on commit
-8026f45, each with the GDS of its release. The [run table](runs/README.rst)
+commit. The release run r27 gave it again on commit 6fb66d2 for releases
+1.0, 1.1, 1.2 and 1.4, each with the GDS of its release, and release 1.3
+is rebuilt from 8026f45, where r22 signed it off. Release 1.4's own checks
+passed 19 of 21, its reset proof and that proof's fault failing. The [run table](runs/README.rst)
 lists every run and its record.
 
 ## Release 1.4 targets
@@ -63,6 +65,8 @@ lists every run and its record.
 - The macro carries no metal fill, and its density was not checked.
 - Sign-off still lists the two reset mutants, which the equivalence proof
   covers.
+- Release 1.4's own reset proof fails, because the locked proof script does
+  not read the clock gate wrapper (signoff/pending, reset_proof_150mhz).
 - Release 1.4's spare flops lengthen the shift by 27 cycles on one chain
   and draw 0.33 mW.
 - Release 1.3's signal pins stand at other places on their edges than
