@@ -114,7 +114,8 @@ plan, and the bench run (``+test=NAME``) or flow run that covers it.
        change between the bank release and the result.
      - serious
      - BUSY runs from the first acceptance cycle, in which such a write is
-       already refused, until the result has entered the output register.
+       already refused, and clears in the cycle at whose end the result
+       enters the output register.
      - registers
    * - S4
      - The laser stopped after 3 of 16 shots: the measurement could not be
@@ -168,8 +169,9 @@ plan, and the bench run (``+test=NAME``) or flow run that covers it.
      - After ABORT, BUSY fell at once by one section and stayed set for a
        waiting result by another.
      - minor
-     - BUSY stays set until every earlier result has entered the output
-       register.
+     - After ABORT, BUSY stays set while an earlier result has not entered
+       the output register, and clears in the cycle at whose end the last
+       one enters it.
      - registers
    * - V6
      - ``cfg_rst_n`` of 4 cfg_clk cycles with ``clk`` stopped left a stale

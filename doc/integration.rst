@@ -188,7 +188,8 @@ The pins, their edges and regions, the TopMetal1 supply straps and the IR
 feed points are release 1.1's, and so are the port budgets in nanoseconds
 (2.9 ns on the sample bus, 3.65 ns on the result stream, 10 ns on the
 register port), the register map and the register port's handshake. The
-acknowledge still comes within 6 ``cfg_clk`` plus 4 ``clk`` cycles, which
+acknowledge still rises within 6 ``cfg_clk`` plus 4 ``clk`` cycles after
+``reg_req`` rises and falls within as long after ``reg_req`` falls, which
 is shorter in time at the faster clock. The pin placer set the pins of each
 edge anew for release 1.3's layout, so 242 of the 245 signal pins stand at
 other places on their edges than in release 1.1, and the SoC must route to

@@ -5,9 +5,11 @@ tof_ranging takes the two sample streams of the converter, averages the
 echoes of a number of laser shots, and delivers one delay and one amplitude
 per measurement on a valid/ready stream. It is configured through a
 four-phase register port on its own clock. This document defines what is
-seen at the ports and registers in release 1.1, the current release. The
-arithmetic is defined in the plan (sections Data formats and Processing), and
-every result must match the reference model bit for bit.
+seen at the ports and registers in release 1.1, which release 1.2 keeps
+unchanged, and its closing sections give the differences of releases 1.0,
+1.3 and 1.4. The arithmetic is defined in the plan (sections Data formats
+and Processing), and every result must match the reference model bit for
+bit.
 
 Cycles in this document are cycles of ``clk`` at the pins: "cycle n" is the
 clock period in which an input is sampled by the rising edge that ends it.
@@ -233,14 +235,15 @@ result for the first time.
 Busy and configuration writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-STATUS.BUSY is set from the cycle in which a first strobe is accepted until
-the measurement's result has entered the output register. When measurements
-overlap (one in processing, the next in capture), BUSY stays set until both
-are done. While BUSY is set, a write to SHOTS, GATE, OFFSET, RANGE_MIN,
-RANGE_MAX, AMPLITUDE_MIN or WALK0 to WALK31 is acknowledged, has no effect,
-and sets STATUS.REFUSED. A write that is performed in the same cycle as a first
-strobe's acceptance is refused, so every shot and the whole processing of a
-measurement use one configuration.
+STATUS.BUSY is set from the cycle in which a first strobe is accepted and
+clears in the cycle at whose end the measurement's result enters the output
+register, so a write performed in that cycle is not refused. When
+measurements overlap (one in processing, the next in capture), BUSY stays set
+until both are done. While BUSY is set, a write to SHOTS, GATE, OFFSET,
+RANGE_MIN, RANGE_MAX, AMPLITUDE_MIN or WALK0 to WALK31 is acknowledged, has
+no effect, and sets STATUS.REFUSED. A write that is performed in the same
+cycle as a first strobe's acceptance is refused, so every shot and the whole
+processing of a measurement use one configuration.
 
 Abort
 ~~~~~
@@ -290,9 +293,9 @@ read 0.
      - STATUS
      - 0 BUSY ro, 1 WAITING ro, 2 DROPPED w1c, 3 REFUSED w1c
      - 0
-     - WAITING equals ``res_valid``. DROPPED is set by a dropped strobe,
-       REFUSED by a refused write. Writing 1 clears a sticky bit, and a set
-       event in the same cycle wins
+     - WAITING is ``res_valid`` after the events of the read's cycle.
+       DROPPED is set by a dropped strobe, REFUSED by a refused write.
+       Writing 1 clears a sticky bit, and a set event in the same cycle wins
    * - 0x03
      - SHOTS
      - 4:0 rw
@@ -347,9 +350,12 @@ DROPPED are never refused.
 The compute side performs an access in one internal cycle, and an access
 performed there in cycle n + 1 is counted as pin cycle n, the cycle of the
 strobe that it meets. A write performed in cycle A takes effect from cycle
-A + 1, so a strobe in cycle A still sees the old ENABLE, GATE and SHOTS. A read performed in cycle
-A returns BUSY including a first strobe accepted in A, and the sticky bits
-and DROPPED as they were before the events of cycle A.
+A + 1, so a strobe in cycle A still sees the old ENABLE, GATE and SHOTS. A
+read performed in cycle A returns BUSY and WAITING as they are after the
+events of cycle A, and the sticky bits and DROPPED as they were before them.
+BUSY then includes a first strobe accepted in A and is clear when the last
+result enters the output register at the end of A, and WAITING is
+``res_valid`` in cycle A + 1.
 
 Register port
 -------------
@@ -366,15 +372,18 @@ then holds until the next request is taken. After a write it holds the
 written register's earlier value.
 
 The access is performed once, in one ``clk`` cycle, in the compute domain. A
-read returns the register's value in that cycle. Accesses are performed in
+read returns the register's value in that cycle, and the section Registers
+gives which events at the pins that value includes. Accesses are performed in
 the order of their requests, and the port has one access outstanding, so two
 accesses never meet in one cycle. An access meets strobes, processing and
 results in the compute domain as described above: the outcome of each such
 meeting is defined there by the cycle in which the access is performed.
 
 With both resets released, ``reg_ack`` rises at most 6 cfg_clk cycles plus
-4 clk cycles after ``reg_req`` rises. ``reg_ack`` never rises while the compute domain is in reset or
-within 2 cfg_clk cycles after ``rst_n`` is released.
+4 clk cycles after ``reg_req`` rises, and falls at most 6 cfg_clk cycles plus
+4 clk cycles after ``reg_req`` falls. ``reg_ack`` never rises while the
+compute domain is in reset or within 2 cfg_clk cycles after ``rst_n`` is
+released.
 
 Resets
 ------
@@ -487,10 +496,11 @@ refusal of configuration writes keep their cycles.
 The register access still takes one ``clk`` cycle with all its effects:
 the read, the refusal against BUSY, the STATUS, DROPPED and ABORT rules and
 the write. ``reg_ack`` still rises at most 6 ``cfg_clk`` cycles plus 4
-``clk`` cycles after ``reg_req``, which is shorter in time at the faster
-clock, and a request can still be taken up to 3 ``clk`` cycles after
-``cfg_rst_n`` asserts. ID reads 0x5446_0303 (revision 3), so that software
-can tell the grade from release 1.1.
+``clk`` cycles after ``reg_req`` rises and falls at most as long after
+``reg_req`` falls, which is shorter in time at the faster clock, and a
+request can still be taken up to 3 ``clk`` cycles after ``cfg_rst_n``
+asserts. ID reads 0x5446_0303 (revision 3), so that software can tell the
+grade from release 1.1.
 
 Release 1.4, the grade's production revision
 --------------------------------------------

@@ -821,9 +821,9 @@ Processing therefore starts in P + 11, the banks are released in P + 388
 and ``res_valid`` rises in P + 418, 6 cycles inside the bound. The passes
 stay back to back. An ABORT still counts against the processing start S,
 so it now ends a measurement up to P + 9. The register access, the
-acknowledge bound of 6 ``cfg_clk`` plus 4 ``clk`` cycles and the 3 ``clk``
-cycles in which a request is still taken after ``cfg_rst_n`` asserts are
-release 1.1's. ID reads 0x5446_0303.
+acknowledge bounds of 6 ``cfg_clk`` plus 4 ``clk`` cycles after each edge
+of ``reg_req`` and the 3 ``clk`` cycles in which a request is still taken
+after ``cfg_rst_n`` asserts are release 1.1's. ID reads 0x5446_0303.
 
 Clock schedule and layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -303,3 +303,19 @@ The gate-level runs of sign-off (gatesim) and the scan shift simulation use
 the final netlist, and were not run for the change to three lanes or for
 release 1.1. The
 test-mode bench runs on the RTL and on the mutants only.
+
+The model takes STATUS.BUSY and STATUS.WAITING, and the refusal of a
+configuration write, from its state before the events of the access's
+counted cycle, where the design and the interface specification (section
+Registers) take them from the state after those events. The two differ only
+for an access counted in the cycle in which ``res_ready`` takes a result or
+at whose end a result enters the output register. There the model reads
+WAITING as ``res_valid`` in that cycle and, before the last result enters,
+reads BUSY set and refuses a configuration write, while the design reads
+WAITING as ``res_valid`` in the next cycle, reads BUSY clear and takes the
+write. This was found by running the model on such accesses and reading the
+RTL, not by the bench. The bench passes on every release, so no read that
+it compares against a single expected value falls in such a cycle. The
+cases were not searched for writes in such a cycle or for accesses whose
+listed outcomes include one. The model is left as it is, since the source
+copies of every release are built from it.
